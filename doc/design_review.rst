@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it.
+Each fault below was shown with a failing case.
+The plan was fixed without easing any requirement, and every fix has a test
+or a run that covers it.
+A second reading of the plan later added four cases (C1 to C4), which were
+settled in the specification before the clocking and model units were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Gathered reorder words hold Z[j], Z[j+512], Z[j+1024] and Z[j+1536],
+       so sending channels 2c and 2c+1 in a cycle needs four words from two
+       single-port macros (cycle 5 wants words 10, 11, 502 and 501), and a
+       frame takes 2,048 cycles.
+     - high
+     - Send X[c] with X[2048-c] in cycle c, and X[0] with X[1024] in cycle
+       0. Words below 256 go to one macro, the rest to the other, so the two
+       words of a cycle are always in different macros or are the same
+       word. The rotator keeps a rising and a falling phase recurrence.
+     - bench run ``workload``: FIGURE frame_cycles = 1,024 for every frame,
+       every spectrum checked against the model in the stated order
+   * - R2
+     - The two read streams are 64 words apart, a multiple of eight, so
+       they always want the same bank; with D = 1 mod 32 both need a
+       two-word fetch at the frame start.
+     - medium
+     - Stagger the streams' fetches with one prefetch word each, and hold a
+       colliding write in a one-word register until its bank is free.
+     - bench run ``delay`` (D mod 32 = 0, 1, 31, D = 2,112 and 61,312,
+       steps and jumps), checked against the model
+   * - R3
+     - One active model served a pipeline two frames deep, so a frame was
+       rotated with the fraction and phase of the frame two later; at an
+       integer step from 3000.998 to 3001.002 that is 179 degrees at
+       k = 2,047.
+     - medium
+     - Capture each window's phase, slope and shift at its frame tick and
+       carry them to the rotator in a three-entry queue. A commit that jumps
+       the integer delay gives a complete window at the new delay.
+     - bench run ``rate`` (rate across integer steps, commit in mid-frame,
+       jump), every frame checked against the model
+   * - R4
+     - A lane's six turned regfiles need 173.6 um against the 130 um that
+       the floorplan gave, and the south edge needed 475 of 480 um before
+       halos and pins.
+     - medium
+     - Stack each lane's regfiles in two rows with a 2 um channel.
+     - placement run with no overflow at the macro rows; CI check of pin
+       sides, keep-outs and orientation
+   * - R5
+     - cfg_phase, a clk_core output, was in the 800 ps AXI group, which
+       leaves 64 ps from clock to pin at 888.9 ps.
+     - high
+     - cfg_phase is a clk_core output with the 440 ps budget.
+     - sign-off sdc and slack checks in func_a and func_b
+   * - R6
+     - Turned macros' M4 stripes run parallel to M5, and sparse M6 straps
+       leave the 6.08 um deep 32x46 regfile with one supply open.
+     - medium
+     - A macro grid of M6 VDD and VSS pairs over every row of turned
+       macros, joined to M4 through V4 and V5.
+     - CI check for unconnected supply pins; sign-off macros and grid checks
+   * - R7
+     - test_mode forced the gates outside the handshake; raised while clk_a
+       is high it leaves a 50 ps low phase, and the bypass could add a
+       clk_cfg edge.
+     - medium
+     - test_mode is a request for scan_clk through the same handshake, and
+       the bypass is the scan source's own on flag.
+     - bench run ``clock_switch`` with shift entry and exit under traffic:
+       FIGURE clk_min_phase_ps and clk_switch_cycles
+   * - R8
+     - rst_n reset the AXI4-Lite slave while the master stayed out of reset,
+       so a read accepted just before rst_n lost its response and the master
+       waited for ever.
+     - medium
+     - The handshake state resets on s_axi_aresetn only; during rst_n the
+       slave completes accepted transfers with SLVERR and holds AWREADY and
+       ARREADY low.
+     - bench run ``reset_core`` (rst_n between an accepted read and its
+       RVALID and between a write and its BVALID, access right after)
+   * - C1
+     - Leaving scan_clk: its gate's latch keeps the last pulse high until
+       scan_clk falls, while clk_a's synchronizer already sees the scan
+       enable low, so clk_a can rise 50 ps after the scan pulse ends.
+     - high
+     - A source's on flag is its enable registered on its own falling edge,
+       which falls only when the last gated pulse has ended; the other
+       sources wait for it.
+     - bench run ``clock_switch`` (shift exit at many phase relations),
+       FIGURE clk_min_phase_ps
+   * - C2
+     - An asynchronous rst_n assertion just before a clk_cfg edge, while
+       AWVALID and AWREADY are high, reaches some slave registers before the
+       edge and some after, so the accepted write may get no response.
+     - medium
+     - Both resets are synchronized on assertion and release by two plain
+       registers in each domain, and a minimum reset width is stated.
+     - bench run ``reset_core``; sign-off crossings check of the reset
+       synchronizers
+   * - C3
+     - A write to the shadow model after a commit and before the frame
+       boundary mixes the new delay with the old rates, and s_axi_aresetn
+       with a commit pending loads a zero delay.
+     - medium
+     - Writes wait while a commit is pending, and s_axi_aresetn cancels a
+       pending commit.
+     - bench runs ``axi`` and ``reset_axi``
+   * - C4
+     - The divider keeps toggling on scan_clk in shift and may hold 1; when
+       the bypass is removed, clk_cfg rises with no clk_core edge.
+     - medium
+     - The divider register is held at 0 while the bypass is on.
+     - bench run ``clock_switch`` (AXI traffic and cfg_phase checked after
+       each shift exit)
