@@ -59,12 +59,12 @@ module delay_bank (
     // banks
     for (genvar b = 0; b < 8; b++) begin : g_bank
         sram_256x64 u_sram (
-            .clk   (clk),
-            .ce    (bank_ce[b]),
-            .we    (bank_we[b]),
-            .addr  (bank_addr[b]),
-            .wdata (write_data),
-            .rdata (bank_rdata[b])
+            .clk          (clk),
+            .chip_enable  (bank_ce[b]),
+            .write_enable (bank_we[b]),
+            .address      (bank_addr[b]),
+            .write_data   (write_data),
+            .read_data    (bank_rdata[b])
         );
     end
 

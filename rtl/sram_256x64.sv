@@ -1,20 +1,20 @@
 // Single-port 256x64 SRAM, one delay buffer bank
 module sram_256x64 (
     input  logic        clk,
-    input  logic        ce,
-    input  logic        we,
-    input  logic [7:0]  addr,
-    input  logic [63:0] wdata,
-    output logic [63:0] rdata
+    input  logic        chip_enable,
+    input  logic        write_enable,
+    input  logic [7:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
 );
 
     fakeram_256x64 u_macro (
         .clk     (clk),
-        .ce_in   (ce),
-        .we_in   (we),
-        .addr_in (addr),
-        .wd_in   (wdata),
-        .rd_out  (rdata)
+        .ce_in   (chip_enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
     );
 
 endmodule
