@@ -259,14 +259,9 @@ def encode_events(run, records):
             ordered.append((event["cycle"], kind, event["addr"], value))
     ordered.append((0, EV_INIT, 0, run.init_clk_sel))
     ordered.append((run.cycles, EV_END, 0, 0))
-    position = {id(e): i for i, e in enumerate(run.events)}
-    keyed = []
-    for item in ordered:
-        keyed.append(item)
-    keyed.sort(key=lambda item: (item[0], item[1] == EV_END))
-    for cycle, kind, addr, data in keyed:
+    ordered.sort(key=lambda item: (item[0], item[1] == EV_END))
+    for cycle, kind, addr, data in ordered:
         lines.append("%08x%02x%02x%08x" % (cycle, kind, addr, data & 0xFFFFFFFF))
-    del position
     return lines
 
 
@@ -431,10 +426,9 @@ def run_axi():
     registers = [REG_ID, REG_CONTROL, REG_STATUS, REG_DELAY_INT, REG_DELAY_FRAC, REG_DELAY_RATE,
                  REG_PHASE, REG_PHASE_RATE, REG_SHIFT, REG_ACTIVE_DELAY_INT,
                  REG_ACTIVE_DELAY_FRAC, REG_ACTIVE_PHASE, REG_FRAME_COUNT]
-    # reset values, before and after the first marker
-    cycle = -1
-    for addr in registers:
-        run.read(20 + 4 * registers.index(addr), addr)
+    # reset values
+    for index, addr in enumerate(registers):
+        run.read(20 + 4 * index, addr)
     run.read(200, REG_STATUS)
 
     # byte strobes
@@ -521,7 +515,6 @@ def run_axi():
     run.write(FRAME_CYCLES * 6 + 140, REG_STATUS, 0xFFFFFFFF)
     run.read(FRAME_CYCLES * 6 + 160, REG_STATUS)
     run.read(FRAME_CYCLES * 7 + 160, REG_ID)
-    del cycle
     return run
 
 

@@ -299,7 +299,6 @@ module sdu_tb;
     int  write_start;
     int  read_start;
     int  skew_count;
-    bit  skew_aw_first;
     int  skew_pending;
     bit  skew_pending_aw_first;
     bit  b_level;
@@ -327,8 +326,6 @@ module sdu_tb;
     bit  hs_b;
     bit  hs_ar;
     bit  hs_r;
-    int  aw_count;
-    int  ar_count;
 
     // reset state seen by the slave, counted in clk_cfg edges
     bit  core_reset_low;
@@ -337,7 +334,6 @@ module sdu_tb;
     bit  axi_reset_change;
     int  core_reset_edges;
     int  axi_reset_edges;
-    int  core_reset_end;
     int  axi_reset_end;
 
     // two synchronizer stages: the reset holds from the second clk_cfg edge
