@@ -113,9 +113,10 @@ The findings R1 to R8 are those of the design review.
    * - rate
      - clk_b from the start; delay rates of both signs crossing integer
        steps, the largest rates (0x7FFFFFFF and -2\ :sup:`31`), commits at
-       several points of a frame, a jump of 7,000 samples, phase wrap, the
-       clamp reached by stepping, and the active registers and FRAME_COUNT
-       read every frame
+       several points of a frame, a commit 24 cycles before a tick and one
+       2 cycles after it, a jump of 7,000 samples, phase wrap, the clamp
+       reached by stepping, and the active registers and FRAME_COUNT read
+       every frame
      - R3
      -
    * - reset_core
@@ -181,8 +182,9 @@ the reading below.
        BVALID and RVALID by the third edge. The spectra are not judged in
        the 8 cycles after rst_n falls.
    * - Commit against the tick
-     - Commits and model writes are kept 64 cycles from any tick. A pending
-       commit may still hold writes for 24 cycles after its tick.
+     - Commits and model writes are kept 64 cycles from any tick, except
+       the two commits of the rate run that pin the tick. A pending commit
+       may still hold writes for 24 cycles after its tick.
    * - New frame timing after rst_n
      - The first marker at least 16 cycles after rst_n rises is the new
        T\ :sub:`0`; the cases place no marker in those 16 cycles.

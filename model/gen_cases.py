@@ -52,9 +52,9 @@ class Run:
         self.init_clk_sel = 0
 
     # event helpers
-    def write(self, cycle, addr, data, strobe=0xF, expect=None):
+    def write(self, cycle, addr, data, strobe=0xF, expect=None, near_tick=False):
         self.events.append(dict(cycle=cycle, op="write", addr=addr, data=data & 0xFFFFFFFF,
-                                strobe=strobe, expect=expect))
+                                strobe=strobe, expect=expect, near_tick=near_tick))
 
     def read(self, cycle, addr, expect=None):
         self.events.append(dict(cycle=cycle, op="read", addr=addr, expect=expect))
@@ -202,7 +202,7 @@ def simulate(run, width, counter=None):
             in_reset = cycle < reset_until or cycle < aresetn_until
             if op == "write" and event["addr"] in model.SHADOW_FIELDS or \
                     (op == "write" and event["addr"] == REG_CONTROL):
-                if event["expect"] is None and not unit.pending:
+                if event["expect"] is None and not unit.pending and not event["near_tick"]:
                     tick_guard(cycle, "model write")
             if op == "read" and event["addr"] in (REG_ACTIVE_DELAY_INT, REG_ACTIVE_DELAY_FRAC,
                                                   REG_ACTIVE_PHASE, REG_FRAME_COUNT,
@@ -345,6 +345,14 @@ def run_rate():
                 delay_rate=-0x80000000, phase=0x80000000, phase_rate=0xFFFFFFFF)
     run.program(FRAME_CYCLES * 12 + 300, delay_int=9000, delay_frac=0xFFFFF000, delay_rate=0x00100000,
                 phase=0x3FFFFFFF, phase_rate=0xC0000000, shift=10)
+
+    # commits against the tick: BVALID at least 16 cycles before it, and just after it
+    tick = FRAME_CYCLES * 13 + TICK_OFFSET
+    run.program(tick - 400, delay_int=3333, phase_rate=0x12345678, commit=False)
+    run.write(tick - 24, REG_CONTROL, 1, near_tick=True)
+    tick += FRAME_CYCLES
+    run.program(tick - 400, delay_int=4444, delay_rate=-0x00800000, commit=False)
+    run.write(tick + 2, REG_CONTROL, 1, near_tick=True)
     for frame in range(1, 16):
         base = FRAME_CYCLES * frame
         run.read(base + 200, REG_ACTIVE_DELAY_INT)
