@@ -1,0 +1,44 @@
+# Constraints of sdu shared by every mode (ps, fF)
+
+# Bound on every asynchronous path: one clk_a period, the shortest of the design
+set async_bound 888.889
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_a clk_b scan_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 5.0 [all_outputs]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a typical view only, so they carry 10% in place of 5%.
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# clock mux handshake
+set mux u_clock.u_mux
+set on_flags [get_cells [list $mux.on_a* $mux.on_b* $mux.on_scan*]]
+set flag_syncs [get_pins [list \
+    $mux.u_sync_a_on_b.stage1_q*/D $mux.u_sync_a_on_scan.stage1_q*/D \
+    $mux.u_sync_b_on_a.stage1_q*/D $mux.u_sync_b_on_scan.stage1_q*/D \
+    $mux.u_sync_scan_on_a.stage1_q*/D $mux.u_sync_scan_on_b.stage1_q*/D]]
+
+# Each source's on flag crosses into the other two domains through a two-stage
+# synchronizer; bound it so that a switch keeps the latency the mux was sized for.
+set_max_delay -ignore_clock_latency $async_bound -from $on_flags -to $flag_syncs
+# The synchronizer resolves whatever the hold side gives it.
+set_false_path -hold -from $on_flags -to $flag_syncs
+
+# clock status
+set status [get_ports {clk_status[0] clk_status[1] clk_status[2] clk_status[3]}]
+
+# The on flags leave as levels for the chip's clock controller, which samples them
+# in its own domain, and bit 3 is clk_core itself for observation; bound them all.
+set_max_delay -ignore_clock_latency $async_bound -to $status
+# No hold relation exists with the controller's clock.
+set_false_path -hold -to $status

@@ -1,0 +1,72 @@
+# sdu, mode shift: scan_clk through the clock mux, divider bypassed (ps, fF)
+
+# source clocks, all running
+create_clock -name clk_a -period 888.889 [get_ports clk_a]
+create_clock -name clk_b -period 976.5625 [get_ports clk_b]
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+
+# mode pins
+# test_mode requests scan_clk whatever clk_sel says, and the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# clock mux
+set mux u_clock.u_mux
+set core_pin [get_pins $mux.u_core_or/Y]
+
+# The gates of clk_a and clk_b stay closed in this mode, so only scan_clk passes
+# the OR. The scan gate's enable is left free: held at 1 it would pass no edge.
+set_case_analysis 0 [get_pins $mux.u_gate_a.u_icg/ENA]
+set_case_analysis 0 [get_pins $mux.u_gate_b.u_icg/ENA]
+
+# clk_core is scan_clk as it leaves the OR of the gated clocks. It is combinational,
+# so that its latency is traced along the clock and never through the gate enables.
+create_generated_clock -name clk_core -source [get_ports scan_clk] -master_clock scan_clk \
+    -divide_by 1 -combinational $core_pin
+
+# clk_cfg bypass
+set cfg_mux u_clock.u_divider.u_cfg_mux
+
+# The divider bypass is the scan source's on flag, which is high in this mode:
+# the AO22 passes clk_core and blocks the divider register.
+set_case_analysis 1 [get_pins $cfg_mux/A2]
+set_case_analysis 0 [get_pins $cfg_mux/B2]
+
+# clk_cfg is clk_core itself through the AO22, so every scan flop shifts on one clock.
+create_generated_clock -name clk_cfg -source $core_pin -master_clock clk_core \
+    -divide_by 1 -combinational [get_pins $cfg_mux/Y]
+
+# uncertainty
+set_clock_uncertainty -setup 250.0 [all_clocks]
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# shared part, beside this file (the flow reads a copy of this file from its results)
+set sdc_dir [file dirname [info script]]
+if {![file exists [file join $sdc_dir sdu_common.sdc]]} {
+    set sdc_dir [file dirname $::env(SDC_FILE)]
+}
+source [file join $sdc_dir sdu_common.sdc]
+
+# clk_sel[0] is free here and ignored while test_mode is high, but its
+# synchronizers still run in the clk_a and clk_b domains; bound it there.
+set_max_delay -ignore_clock_latency $async_bound -from [get_ports {clk_sel[0]}]
+# The synchronizers take either value at an edge, so no hold bound applies.
+set_false_path -hold -from [get_ports {clk_sel[0]}]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Every data port is held to the test controller's budget on scan_clk, which
+# reaches the registers as clk_core (and as clk_cfg through the bypass). The
+# resets count among them, since in test mode they drive the registers directly.
+set core_ref [at_mean_arrival clk_core]
+set shift_inputs [get_ports {rst_n s_axi_aresetn samp_data[*] samp_frame scan_in[*]
+    s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+    s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set shift_outputs [get_ports {spec_data[*] spec_valid spec_frame cfg_phase scan_out[*]
+    s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+    s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$core_ref -max 3000.0 $shift_inputs
+set_input_delay {*}$core_ref -min 0.0 $shift_inputs
+set_output_delay {*}$core_ref -max 3000.0 $shift_outputs
+set_output_delay {*}$core_ref -min 0.0 $shift_outputs
