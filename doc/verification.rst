@@ -106,8 +106,9 @@ The findings R1 to R8 are those of the design review.
      - clk_min_phase_ps, clk_switch_cycles
    * - delay
      - integer delays with D mod 32 = 0, 1 and 31, both ends of the range,
-       values clamped from 0 and 65,535, and jumps between them by commits;
-       every window checked
+       values clamped from 0 and 65,535, windows that miss validity by one
+       sample or just reach it, and jumps between them by commits; every
+       window checked
      - R2
      -
    * - rate

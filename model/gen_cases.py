@@ -324,9 +324,10 @@ def run_clock_switch():
 
 def run_delay():
     run = Run("delay", 24, 303)
+    # windows 11 and 14 miss validity by one sample, window 13 just makes it
     plan = {2: 2113, 3: 2143, 4: 0, 5: 8193, 6: 20000, 7: 20001, 8: 28671, 10: 40000,
-            12: 40031, 15: 61312, 16: 61311, 17: 0xFFFF, 18: 61281, 19: 2112, 20: 2145,
-            21: 61312, 22: 2143, 23: 30000}
+            11: 45057, 12: 40031, 13: 53248, 14: 57345, 15: 61312, 16: 61311, 17: 0xFFFF,
+            18: 61281, 19: 2112, 20: 2145, 21: 61312, 22: 2143, 23: 30000}
     for q, delay in sorted(plan.items()):
         run.program(FRAME_CYCLES * (q - 1) + 700, delay_int=delay)
         run.read(FRAME_CYCLES * q + 700, REG_ACTIVE_DELAY_INT)
