@@ -156,7 +156,7 @@ module sdu_tb;
     string test_name;
     int    end_cycle;
     int    event_count;
-    int    errors;
+    int    errors = 0;
     int    first_error_cycle;
 
     task automatic fail(input string message);
@@ -200,10 +200,10 @@ module sdu_tb;
     int  request;
     int  previous_mode;
     logic previous_cfg_phase;
-    bit  switching;
-    bit  settled;
-    real switch_worst;
-    real min_phase_ps;
+    bit  switching = 1'b0;
+    bit  settled = 1'b0;
+    real switch_worst = 0.0;
+    real min_phase_ps = 1.0e9;
     realtime last_edge;
 
     function automatic logic [2:0] onehot(input int source);
@@ -789,7 +789,9 @@ module sdu_tb;
         request = int'(clk_sel[0]);
         $display("test %s: %0d cycles, %0d events, clk_sel %0d", test_name, end_cycle, event_count, clk_sel[0]);
 
-        // the mux has no reset and settles on its own
+        // The mux has no reset and settles within three cycles of each
+        // source, so nothing is judged before five scan_clk cycles.
+        repeat (5) @(posedge scan_clk);
         for (n = 0; n < 1000 && clk_status[2:0] !== onehot(request); n++)
             #0.5;
         if (clk_status[2:0] !== onehot(request)) begin
