@@ -289,10 +289,10 @@ on lane 1, except cycle 0, which carries channels 0 and 1,024.
    * - [15:12]
      - lane 1, imaginary part
 
-Frame q leaves in cycles T\ :sub:`q` + 2,816 to T\ :sub:`q` + 3,839, with
+Frame q leaves in cycles T\ :sub:`q` + 2,618 to T\ :sub:`q` + 3,641, with
 ``spec_frame`` high in the first of them, both only when the window was
 valid.
-The fixed latency of 2,816 cycles from the first sample of input frame q to
+The fixed latency of 2,618 cycles from the first sample of input frame q to
 the first spectrum of window q holds in every mode, for every delay.
 While ``spec_valid`` is low, ``spec_frame`` is low and ``spec_data`` is zero.
 In the sustained workload one frame leaves every 1,024 cycles, which is the
@@ -325,7 +325,7 @@ describes for its operational cycles.
 The fraction gives the per-channel slope: a delay of F / 2\ :sup:`32` sample
 turns channel k by k F / 2\ :sup:`44` turn, which is k s.
 
-A window reaches the rotator about 2,300 cycles after its read starts, so its
+A window reaches the rotator about 2,100 cycles after its read starts, so its
 phase, slope and shift are captured at its tick and wait in the queue.
 Windows q + 1 and q + 2 are pushed before window q is popped, so three entries
 are enough.

@@ -5,7 +5,7 @@ module sdu_tb;
 
     localparam int MAX_CYCLES = 65536;
     localparam int MAX_EVENTS = 4096;
-    localparam int LATENCY = 2816;
+    localparam int LATENCY = 2618;
     localparam int FRAME = 1024;
     localparam int TICK = 496;
     localparam int PREROLL = 64;
