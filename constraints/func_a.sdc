@@ -60,7 +60,7 @@ set_false_path -hold -from $resets
 
 # bypass flag into the divider
 set bypass_flag [get_cells $mux.on_scan*]
-set divider_inputs [get_pins {u_clock.u_divider.divider_q*/D u_clock.u_divider.phase_q*/D}]
+set divider_inputs [get_pins u_clock.u_divider.*/D]
 
 # The scan source's on flag also holds the divider and cfg_phase while the bypass
 # is on. It changes only while every gate of the mux is closed, so bound it as a crossing.
