@@ -53,7 +53,7 @@ source [file join $sdc_dir sdu_common.sdc]
 set resets [get_ports {rst_n s_axi_aresetn}]
 
 # Both resets are asynchronous at the pins and enter each domain through two
-# plain registers; bound them like the crossings of the mux.
+# plain registers. They are bounded like the crossings of the mux.
 set_max_delay -ignore_clock_latency $async_bound -from $resets
 # The reset synchronizers take either value at an edge, so no hold bound applies.
 set_false_path -hold -from $resets

@@ -1,6 +1,6 @@
 # Constraints of sdu shared by every mode (ps, fF)
 
-# Bound on every asynchronous path: one clk_a period, the shortest of the design
+# We bound every asynchronous path by one clk_a period, the shortest in the design.
 set async_bound 888.889
 
 # drivers and loads
@@ -29,16 +29,16 @@ set flag_syncs [get_pins [list \
     $mux.u_sync_scan_on_a.stage1_q*/D $mux.u_sync_scan_on_b.stage1_q*/D]]
 
 # Each source's on flag crosses into the other two domains through a two-stage
-# synchronizer; bound it so that a switch keeps the latency the mux was sized for.
+# synchronizer. The bound keeps a switch within the cycles the mux was sized for.
 set_max_delay -ignore_clock_latency $async_bound -from $on_flags -to $flag_syncs
-# The synchronizer resolves whatever the hold side gives it.
+# A synchronizer takes either value at an edge, so no hold bound applies.
 set_false_path -hold -from $on_flags -to $flag_syncs
 
 # clock status
 set status [get_ports {clk_status[0] clk_status[1] clk_status[2] clk_status[3]}]
 
 # The on flags leave as levels for the chip's clock controller, which samples them
-# in its own domain, and bit 3 is clk_core itself for observation; bound them all.
+# in its own domain. Bit 3 is clk_core itself, for observation at test.
 set_max_delay -ignore_clock_latency $async_bound -to $status
 # No hold relation exists with the controller's clock.
 set_false_path -hold -to $status

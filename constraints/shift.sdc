@@ -48,7 +48,7 @@ if {![file exists [file join $sdc_dir sdu_common.sdc]]} {
 source [file join $sdc_dir sdu_common.sdc]
 
 # clk_sel[0] is free here and ignored while test_mode is high, but its
-# synchronizers still run in the clk_a and clk_b domains; bound it there.
+# synchronizers still run in the clk_a and clk_b domains.
 set_max_delay -ignore_clock_latency $async_bound -from [get_ports {clk_sel[0]}]
 # The synchronizers take either value at an edge, so no hold bound applies.
 set_false_path -hold -from [get_ports {clk_sel[0]}]
