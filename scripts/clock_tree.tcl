@@ -1,0 +1,195 @@
+# Insertion delay and skew of clk_core and clk_cfg in one mode at one corner
+# Usage: SDU_ODB=file.odb SDU_MODE=func_a|func_b SDU_CORNER=slow|fast [SDU_SPEF=file.spef]
+#        openroad -exit -no_splash scripts/clock_tree.tcl
+
+# limits in ps: insertion on each clock, skew on each
+set limits {clk_core {350 80} clk_cfg {420 80}}
+set sources {func_a clk_a func_b clk_b}
+set lib_corners {slow SS fast FF}
+
+# Largest number of sinks that one net may drive before we call the tree unbuilt
+set max_sink_fanout 100
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) == ""} {
+        error "$name is not set"
+    }
+    return $::env($name)
+}
+
+# Liberty: the kit's LVT cells and every other flavour in the database at the
+# corner, and each macro's own file, which holds a single typical view.
+proc read_libraries {corner} {
+    set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set flavours {LVT}
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] == "BLOCK"} {
+            lappend macros [$master getName]
+        } elseif {[regexp {_ASAP7_75t_(SL|R)$} [$master getName] -> tag]} {
+            lappend flavours [dict get {SL SLVT R RVT} $tag]
+        }
+    }
+    foreach flavour [lsort -unique $flavours] {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set files [glob -nocomplain $nldm/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+            if {[llength $files] != 1} {
+                error "found [llength $files] Liberty files for $group $flavour $corner"
+            }
+            read_liberty [lindex $files 0]
+        }
+    }
+    foreach macro [lsort -unique $macros] {
+        if {![file exists $nldm/$macro.lib]} {
+            error "no Liberty file for macro $macro"
+        }
+        read_liberty $nldm/$macro.lib
+    }
+    puts "libraries: [lsort -unique $flavours] at $corner, macros [lsort -unique $macros]"
+}
+
+# Returns rise or fall: the clock edge that launches the register, from its
+# clock-to-output arc.
+proc active_edge {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set active ""
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] == "Reg Clk to Q"} {
+            set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+        }
+    }
+    $edges finish
+    if {$active ni {rise fall}} {
+        error "no clock-to-output arc at [get_full_name $pin]"
+    }
+    return $active
+}
+
+proc measure {} {
+    set odb [setting SDU_ODB]
+    set mode [setting SDU_MODE]
+    set corner [setting SDU_CORNER]
+    if {![dict exists $::sources $mode]} {
+        error "mode $mode is none of [dict keys $::sources]"
+    }
+    if {![dict exists $::lib_corners $corner]} {
+        error "corner $corner is none of [dict keys $::lib_corners]"
+    }
+    if {![file readable $odb]} {
+        error "cannot read $odb"
+    }
+    set sdc [file normalize [file join [file dirname [info script]] .. constraints $mode.sdc]]
+    if {![file readable $sdc]} {
+        error "cannot read $sdc"
+    }
+
+    read_db $odb
+    read_libraries [dict get $::lib_corners $corner]
+    if {[sta::unit_scale time] < 0.99e-12 || [sta::unit_scale time] > 1.01e-12} {
+        error "time unit is not ps"
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc
+
+    # The SDC's derates model variation in timing checks; we take them out so
+    # that the figures are the tree's own delays at this corner.
+    unset_timing_derate
+    set_propagated_clock [all_clocks]
+
+    # parasitics
+    if {[info exists ::env(SDU_SPEF)] && $::env(SDU_SPEF) != ""} {
+        read_spef $::env(SDU_SPEF)
+        set parasitics "SPEF $::env(SDU_SPEF)"
+    } else {
+        source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+        estimate_parasitics -placement
+        set parasitics "estimated from placement"
+    }
+    puts "mode $mode, corner $corner, source [dict get $::sources $mode], parasitics $parasitics"
+
+    # each clock's sinks: register and macro clock pins
+    set misses 0
+    set rows {}
+    dict for {clock limit} $::limits {
+        lassign $limit insertion_limit skew_limit
+        set clock_object [get_clocks -quiet $clock]
+        if {$clock_object == ""} {
+            error "the SDC defines no clock $clock"
+        }
+        # all_registers also returns the sinks of clocks generated from this
+        # one, so each pin is kept by the clocks that reach it.
+        set sinks {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set pin [get_pins $pin]
+            set clocks [get_name [get_property $pin clocks]]
+            if {$clocks == $clock} {
+                lappend sinks $pin
+            } elseif {$clock in $clocks} {
+                error "[get_full_name $pin] is clocked by {$clocks}, expected $clock alone"
+            }
+        }
+        if {[llength $sinks] == 0} {
+            error "no register or macro clock pin on $clock"
+        }
+        set fanout {}
+        set worst ""
+        set best ""
+        foreach pin $sinks {
+            set edge [active_edge $pin]
+            set arrival [get_property $pin arrival_max_$edge]
+            if {$arrival == "" || ![string is double $arrival]} {
+                error "no arrival at [get_full_name $pin]"
+            }
+            if {$edge == "fall"} {
+                set arrival [expr {$arrival - [lindex [get_property $clock_object waveform] 1]}]
+            }
+            if {$worst == "" || $arrival > [lindex $worst 1]} {
+                set worst [list [get_full_name $pin] $arrival]
+            }
+            if {$best == "" || $arrival < [lindex $best 1]} {
+                set best [list [get_full_name $pin] $arrival]
+            }
+            set net [get_nets -of_objects $pin]
+            dict incr fanout [get_full_name $net]
+        }
+
+        # a net that drives most sinks directly means no tree
+        set largest 0
+        dict for {net count} $fanout {
+            set largest [expr {max($largest, $count)}]
+        }
+        if {$largest > $::max_sink_fanout} {
+            error "$clock: one net drives $largest sinks, so no tree is built"
+        }
+
+        set insertion [lindex $worst 1]
+        set skew [expr {$insertion - [lindex $best 1]}]
+        set verdict ok
+        if {$insertion > $insertion_limit || $skew > $skew_limit} {
+            set verdict MISS
+            incr misses
+        }
+        lappend rows [format "ROW %-7s %-5s %-9s %6d %10.1f %6d %8.1f %6d  %s" $mode $corner $clock \
+            [llength $sinks] $insertion $insertion_limit $skew $skew_limit $verdict]
+        puts "$clock latest: [lindex $worst 0], earliest: [lindex $best 0], [dict size $fanout] sink nets, at most $largest sinks a net"
+    }
+    puts [format "ROW %-7s %-5s %-9s %6s %10s %6s %8s %6s  %s" mode corner clock sinks "insert ps" limit "skew ps" limit verdict]
+    foreach row $rows {
+        puts $row
+    }
+    return $misses
+}
+
+if {[catch {measure} result]} {
+    puts "clock_tree: FAIL, could not run: $result"
+    exit 1
+}
+if {$result} {
+    puts "clock_tree: FAIL, $result clocks over a limit"
+    exit 1
+}
+puts "clock_tree: PASS"
+exit 0
