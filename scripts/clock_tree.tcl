@@ -144,7 +144,7 @@ proc measure {} {
                 error "no arrival at [get_full_name $pin]"
             }
             if {$edge == "fall"} {
-                set arrival [expr {$arrival - [lindex [get_property $clock_object waveform] 1]}]
+                set arrival [expr {$arrival - [$clock_object time fall] / [sta::unit_scale time]}]
             }
             if {$worst == "" || $arrival > [lindex $worst 1]} {
                 set worst [list [get_full_name $pin] $arrival]
