@@ -167,10 +167,13 @@ The slave serves one write and one read at a time, independently.
 It raises AWREADY and WREADY together, in a cycle where AWVALID and WVALID
 are both high, no write response is waiting, no commit is pending and
 neither reset is active.
-The write takes effect at the next clk_cfg edge, where BVALID rises.
+The handshake completes at the clk_cfg edge that ends that cycle (edge E).
+The write takes effect one edge later, at E + 1, where BVALID rises.
 It raises ARREADY in a cycle where ARVALID is high, no read response is
-waiting and neither reset is active, and RVALID rises at the next edge with
-the data of that edge.
+waiting and neither reset is active, and RVALID rises at E + 1 with the
+register's value at that edge.
+READY depends on VALID within the cycle, so the master must not wait for
+READY before raising VALID.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +285,8 @@ Requests that meet
    * - Case
      - Outcome
    * - A read and a write accepted at the same clk_cfg edge, same register
-     - The read returns the value before the write.
+     - The read returns the value before the write, because both act at
+       E + 1 and the read samples the register before the write lands.
    * - A write while a commit is pending
      - It waits with AWREADY and WREADY low until the commit has taken
        effect at the next frame tick, so software cannot change the model

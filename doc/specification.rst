@@ -444,6 +444,11 @@ In test mode the synchronized resets follow ``rst_n`` and ``s_axi_aresetn``
 directly.
 The clock mux has no reset, because it has to keep running through every
 reset, and its synchronizers settle within three cycles of each source.
+The divider has no reset either, so clk_cfg takes either phase at power-up
+and ``cfg_phase`` reports it.
+In a four-state simulation the divider stays unknown until the scan source
+has been selected once, which clears it; hardware has no such state, so the
+project's four-state check starts in shift for a few scan_clk cycles.
 
 .. list-table::
    :header-rows: 1
