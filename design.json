@@ -100,6 +100,7 @@
    "+test=rate",
    "+test=reset_core",
    "+test=reset_axi",
+   "+test=reset_shift",
    "+test=axi",
    "+test=saturate"
   ],

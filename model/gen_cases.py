@@ -430,6 +430,53 @@ def run_reset_axi():
     return run
 
 
+def run_reset_shift():
+    run = Run("reset_shift", 10, 909)
+    run.program(100, delay_int=2700, delay_frac=0x0C000000, delay_rate=0x09000000,
+                phase=0x40000000, phase_rate=0x05000000, shift=10)
+    run.control(1900, EV_TEST_MODE, 21, 1)
+    run.read(2100, REG_FRAME_COUNT)
+
+    # s_axi_aresetn in shift with a commit pending and a read response held
+    # The master keeps a read and a write waiting through this reset (addr 1).
+    run.program(2620, delay_int=9000, delay_rate=0, phase=0x77777777, phase_rate=0, shift=4)
+    run.read(2700, REG_CONTROL)
+    run.control(2720, EV_RREADY, 0, 0)
+    run.read(2730, REG_ID)
+    reset = 2760
+    length = 24
+    run.control(reset, EV_ARESETN, 1, length)
+    run.control(reset + length, EV_RREADY, 0, 1)
+    run.read(reset + 8, REG_SHIFT)
+    run.write(reset + 8, REG_PHASE_RATE, 0x00ABCDEF)
+    run.read(reset + length + 20, REG_CONTROL)
+    run.read(reset + length + 30, REG_DELAY_INT)
+    run.read(reset + length + 40, REG_PHASE)
+    run.read(reset + length + 50, REG_PHASE_RATE)
+    run.read(reset + length + 60, REG_STATUS)
+    run.read(FRAME_CYCLES * 3 + 700, REG_ACTIVE_DELAY_INT)
+    run.read(FRAME_CYCLES * 3 + 720, REG_ACTIVE_PHASE)
+
+    # rst_n in shift, with a read and a write presented during it
+    reset = FRAME_CYCLES * 6 + 300
+    length = 40
+    run.control(reset, EV_RST_N, 0, length)
+    run.read(reset + 10, REG_DELAY_INT)
+    run.write(reset + 10, REG_SHIFT, 7)
+    run.read(reset + length + 20, REG_STATUS)
+    run.read(reset + length + 30, REG_SHIFT)
+    run.read(reset + length + 40, REG_FRAME_COUNT)
+    run.read(reset + length + 50, REG_ACTIVE_DELAY_INT)
+    new_t0 = ceil_grid(reset + length + 16)
+    run.read(new_t0 + 100, REG_STATUS)
+    run.program(new_t0 + 600, delay_int=2400, delay_frac=0x20000000, delay_rate=0x02000000,
+                phase=0x10000000, phase_rate=0x00800000, shift=9)
+    run.control(new_t0 + 740, EV_TEST_MODE, 9, 0)
+    run.read(new_t0 + FRAME_CYCLES + 700, REG_FRAME_COUNT)
+    run.read(new_t0 + FRAME_CYCLES + 720, REG_ACTIVE_DELAY_INT)
+    return run
+
+
 def run_axi():
     run = Run("axi", 10, 707)
     registers = [REG_ID, REG_CONTROL, REG_STATUS, REG_DELAY_INT, REG_DELAY_FRAC, REG_DELAY_RATE,
@@ -593,7 +640,8 @@ def run_saturate(width):
     return run
 
 
-RUNS = ["workload", "clock_switch", "delay", "rate", "reset_core", "reset_axi", "axi", "saturate"]
+RUNS = ["workload", "clock_switch", "delay", "rate", "reset_core", "reset_axi", "reset_shift", "axi",
+        "saturate"]
 
 
 def build(name, width):

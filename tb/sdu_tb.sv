@@ -330,15 +330,24 @@ module sdu_tb;
     // reset state seen by the slave, counted in clk_cfg edges
     bit  core_reset_low;
     bit  axi_reset_low;
+    bit  axi_reset_keep;
     bit  core_reset_change;
     bit  axi_reset_change;
     int  core_reset_edges;
     int  axi_reset_edges;
     int  axi_reset_end;
 
-    // two synchronizer stages: the reset holds from the second clk_cfg edge
-    // after the port falls until the second edge after it rises
+    // In shift the resets follow their pins, so a reset holds exactly in the
+    // cycles where its pin is low. Otherwise two synchronizer stages hold it
+    // from the second clk_cfg edge after the port falls until the second edge
+    // after it rises.
+    function automatic bit resets_direct();
+        return request == 2 && !switching;
+    endfunction
+
     function automatic int reset_block(input bit low, input int edges, input bit ever);
+        if (resets_direct())
+            return low ? 1 : 0;
         if (low)
             return edges >= 2 ? 1 : 0;
         if (ever && edges < 2)
@@ -432,9 +441,10 @@ module sdu_tb;
         hs_r = 1'b0;
 
         // s_axi_aresetn abandons every transfer; the synchronized reset
-        // clears the response registers at the third clk_cfg edge
+        // clears the response registers at the third clk_cfg edge, the
+        // direct one in shift at the first
         if (axi_reset_low) begin
-            if (axi_reset_edges >= 3) begin
+            if (axi_reset_edges >= (resets_direct() ? 1 : 3)) begin
                 exp_bvalid = 0;
                 exp_rvalid = 0;
             end else begin
@@ -460,7 +470,7 @@ module sdu_tb;
         // a transfer aligned to the edge at which rst_n reaches clk_cfg
         if (align && core_reset_low && core_reset_edges == 1)
             align_now = 1'b1;
-        if (!write_busy && !axi_reset_low && (!align || align_now) && write_next < event_count && int'(ev_cycle(write_next)) <= next_cycle) begin
+        if (!write_busy && (!axi_reset_low || axi_reset_keep) && (!align || align_now) && write_next < event_count && int'(ev_cycle(write_next)) <= next_cycle) begin
             write_event = write_next;
             write_busy = 1'b1;
             write_start = next_cycle;
@@ -480,7 +490,7 @@ module sdu_tb;
             while (write_next < event_count && !is_write(write_next))
                 write_next++;
         end
-        if (!read_busy && !axi_reset_low && (!align || align_now) && read_next < event_count && int'(ev_cycle(read_next)) <= next_cycle) begin
+        if (!read_busy && (!axi_reset_low || axi_reset_keep) && (!align || align_now) && read_next < event_count && int'(ev_cycle(read_next)) <= next_cycle) begin
             read_event = read_next;
             read_busy = 1'b1;
             read_start = next_cycle;
@@ -574,12 +584,15 @@ module sdu_tb;
                         s_axi_aresetn = 1'b0;
                         axi_reset_change = 1'b1;
                         axi_reset_end = n + int'(ev_data(core_next));
-                        s_axi_awvalid = 1'b0;
-                        s_axi_wvalid = 1'b0;
-                        s_axi_arvalid = 1'b0;
-                        write_busy = 1'b0;
-                        read_busy = 1'b0;
-                        skew_count = 0;
+                        axi_reset_keep = ev_addr(core_next)[0];
+                        if (!axi_reset_keep) begin
+                            s_axi_awvalid = 1'b0;
+                            s_axi_wvalid = 1'b0;
+                            s_axi_arvalid = 1'b0;
+                            write_busy = 1'b0;
+                            read_busy = 1'b0;
+                            skew_count = 0;
+                        end
                         pending = 2;
                         pending_until = n + RESET_BLUR;
                     end
@@ -723,6 +736,7 @@ module sdu_tb;
         read_busy = 1'b0;
         core_reset_low = 1'b0;
         axi_reset_low = 1'b0;
+        axi_reset_keep = 1'b0;
         core_reset_change = 1'b0;
         axi_reset_change = 1'b0;
         core_reset_edges = 1000;
