@@ -135,6 +135,16 @@ The findings R1 to R8 are those of the design review.
        presented in the first cycle after it
      - R8
      -
+   * - reset_shift
+     - s_axi_aresetn and then rst_n pulsed in shift, where both resets
+       follow their pins: READY low exactly while a pin is low, a held read
+       response and a pending commit dropped at the first edge, the shadow
+       registers back to reset values, a read and a write waiting through
+       each reset and accepted in its first cycle after, spectra in shift on
+       the active model, and after rst_n the frame timing restarting at the
+       next marker, with its spectra checked after leaving shift
+     - R8
+     -
    * - axi
      - reset values of every register, byte strobes, back-to-back transfers,
        a read and a write of one register at the same edge, writes to
@@ -154,7 +164,8 @@ The findings R1 to R8 are those of the design review.
 R4, R5 and R6 concern the floorplan, the port budgets and the power grid,
 and are covered by the placement checks and sign-off, not by the bench.
 
-All eight runs together simulate about 144,000 clk_core cycles.
+All nine runs together simulate about 156,000 clk_core cycles, in about
+three seconds.
 
 Readings of the specification
 -----------------------------
@@ -180,8 +191,10 @@ the reading below.
    * - Reset synchronizers
      - Both resets take hold at the second clk_cfg edge after the port falls
        and end at the second edge after it rises. s_axi_aresetn clears
-       BVALID and RVALID by the third edge. The spectra are not judged in
-       the 8 cycles after rst_n falls.
+       BVALID and RVALID by the third edge. In shift both follow their pins,
+       so a reset holds exactly in the cycles where its pin is low, and
+       s_axi_aresetn clears BVALID and RVALID at the first edge. The spectra
+       are not judged in the 8 cycles after rst_n falls.
    * - Commit against the tick
      - Commits and model writes are kept 64 cycles from any tick, except
        the two commits of the rate run that pin the tick. A pending commit
@@ -230,7 +243,8 @@ Flag F means that the cycle is not judged.
      - low from the cycle, for data cycles
    * - 03
      - s_axi_aresetn pulse
-     - low from the cycle, for data cycles; the master drops its requests
+     - low from the cycle, for data cycles; the master drops its requests,
+       or with addr 1 keeps them waiting through the reset
    * - 04
      - extra marker
      - samp_frame high in a cycle off the grid
@@ -276,6 +290,61 @@ The bench is built and run from the project's root::
         rtl/*.sv sim/models/*.v tb/sdu_tb.sv
     obj_dir/Vsdu_tb +test=workload
 
-Not covered by the bench: scan shift with scan_en high, resets while
-test_mode is high, and a marker error set and cleared at the same clk_cfg
-edge, which the bench cannot place from outside.
+Not covered by the bench: scan shift with scan_en high, and a marker error
+set and cleared at the same clk_cfg edge, which the bench cannot place from
+outside.
+
+Mutants
+-------
+
+The sign-off mutation check (``signoff run signoff/sdu.toml --only
+mutants``) runs every bench run against single-bit mutants of the RTL.
+Its draw left the five survivors below.
+One of them showed that no run reset the unit in shift, and the run
+reset_shift now catches it.
+The other four change nothing that the specification lets reach a port,
+so no test can catch them, and they stay as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 26, write enable of the fakeregfile_64x64 of the L = 128 shuffle
+       (pair 1, lane 1) stuck at 1
+     - The macro also writes in the cycle between two real writes, and
+       stores the word just written once more at the next address.
+     - Not visible. The next cycle writes that address for real, and its
+       old word was read two words earlier, because the read address runs
+       two words ahead of the write address. After a reset the extra
+       writes go to word 0, which the first real write replaces.
+   * - 95, ``on`` stuck at 1 in the read enable of the first bank-0
+       reorder macro
+     - Bank 0 is also read while the read sequence is off, which is only
+       between a reset and the first frame's read start.
+     - Not visible. A write has priority at the macro's pin registers, so
+       no write is lost, and the extra read data reach the real split with
+       the on and valid flags low, so the spectra stay idle.
+   * - 97, the full-queue guard of the parameter queue's write stuck at 1
+     - A push into a full queue would be written and wrap the count to
+       zero.
+     - Not visible. Window q is pushed about 500 cycles after T\ :sub:`q`
+       and popped about 2,611 cycles after it, so a push always finds at
+       most two entries (specification, Model unit). No input changes this
+       cadence, since an extra marker is ignored and rst_n resets the queue
+       with the rest of the datapath.
+   * - 98, the test-mode bypass of the s_axi_aresetn synchronizer stuck
+       at 0
+     - In shift the AXI4-Lite reset no longer follows s_axi_aresetn, so it
+       never acts.
+     - Caught by reset_shift: RVALID of the held read stays high after the
+       first clk_cfg edge of the reset, which the direct reset clears.
+   * - 108, ``commit_ack`` stuck at 0 in the commit's apply condition
+     - A tick would apply the commit again while the acknowledge of the
+       last one is still high.
+     - Not visible. The acknowledge rises three cycles after a tick and
+       falls once the request has fallen at the next clk_cfg edge, and the
+       slave accepts no new commit while one is pending, so the acknowledge
+       is always low at the next tick, 1,024 cycles later.
