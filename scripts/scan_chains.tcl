@@ -30,7 +30,7 @@ proc is_repeater {master} {
 }
 
 # Returns what a net reaches through repeaters: a list of {si INSTANCE} and
-# {port NAME}. Functional loads are left aside.
+# {port NAME} for scan outputs. Functional loads and ports are left aside.
 proc chain_targets {net} {
     set targets {}
     set queue [list $net]
@@ -58,7 +58,7 @@ proc chain_targets {net} {
             }
         }
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] == "OUTPUT"} {
+            if {[string match "scan_out*" [$bterm getName]]} {
                 lappend targets [list port [$bterm getName]]
             }
         }
