@@ -48,7 +48,7 @@ if [ $status -ne 0 ]; then
     exit 1
 fi
 if ! grep -qx "XCHECK PASS" "$out/run.log" || grep -q "XCHECK FAIL" "$out/run.log"; then
-    echo "XCHECK FAIL: no pass line"
+    echo "XCHECK FAIL: the bench did not pass"
     exit 1
 fi
 exit 0

@@ -270,6 +270,8 @@ module sdu_xcheck_tb;
         $finish;
     end
 
+    bit failed;
+
     // sequence
     initial begin
         clk_sel = 2'b00;
@@ -310,15 +312,24 @@ module sdu_xcheck_tb;
                  samples, unknowns, core_edges, cfg_edges);
 
         // the run must have selected clk_a and clocked both domains
+        failed = 1'b0;
+        if (unknowns > 0) begin
+            $display("XCHECK FAIL: unknown control outputs");
+            failed = 1'b1;
+        end
         if (clk_status[2:0] !== 3'b001) begin
             $display("XCHECK FAIL: clk_status %b, clk_a not selected", clk_status);
-        end else if (core_edges < RUN_CYCLES || cfg_edges < RUN_CYCLES / 2 - 10) begin
+            failed = 1'b1;
+        end
+        if (core_edges < RUN_CYCLES || cfg_edges < RUN_CYCLES / 2 - 10) begin
             $display("XCHECK FAIL: too few clock edges");
-        end else if (axi_failed) begin
+            failed = 1'b1;
+        end
+        if (axi_failed) begin
             $display("XCHECK FAIL: an AXI4-Lite transfer did not complete");
-        end else if (unknowns > 0) begin
-            $display("XCHECK FAIL: unknown control outputs");
-        end else begin
+            failed = 1'b1;
+        end
+        if (!failed) begin
             $display("XCHECK PASS");
         end
         $finish;
