@@ -13,6 +13,12 @@ for tool in iverilog vvp timeout; do
     fi
 done
 
+# The bench needs Icarus 13; an older iverilog on the path can't elaborate the RTL.
+if ! iverilog -V 2>&1 | head -n 1 | grep -q "version 13\."; then
+    echo "XCHECK FAIL: $(command -v iverilog) is not Icarus 13: $(iverilog -V 2>&1 | head -n 1)"
+    exit 1
+fi
+
 # sources, with replacements
 sources=()
 for file in rtl/*.sv; do
