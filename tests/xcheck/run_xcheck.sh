@@ -14,8 +14,9 @@ for tool in iverilog vvp timeout; do
 done
 
 # The bench needs Icarus 13; an older iverilog on the path can't elaborate the RTL.
-if ! iverilog -V 2>&1 | head -n 1 | grep -q "version 13\."; then
-    echo "XCHECK FAIL: $(command -v iverilog) is not Icarus 13: $(iverilog -V 2>&1 | head -n 1)"
+version=$(iverilog -V 2>&1 | sed -n 1p)
+if [[ "$version" != *"version 13."* ]]; then
+    echo "XCHECK FAIL: $(command -v iverilog) is not Icarus 13: $version"
     exit 1
 fi
 
