@@ -1,0 +1,47 @@
+# sdu power grid: rails on M1/M2, sparse M5/M6 straps, M7 to M9 mesh, M9 pins
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.0
+
+# The kit's deck wants 45 nm between V6 cuts and pdngen packs them at 34, so
+# V6 arrays get an explicit pitch. V8 arrays need one too, or the GDS check
+# of the via arrays fails.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# turned macros
+# Their M4 supply stripes run north-south, parallel to M5, so M6 pairs at
+# 2.16 um cross every stripe of even the 6.08 um deep 32x46. The pairs join
+# the core's M5 straps as well as M7, since a 16.8 um wide 32x46 can lie
+# between two M7 straps of one net.
+define_pdn_grid -name turned -macro -default -orient {R90 R270 MXR90 MYR90} \
+    -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid turned -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.4
+add_pdn_connect -grid turned -layers {M4 M6}
+add_pdn_connect -grid turned -layers {M5 M6}
+add_pdn_connect -grid turned -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# upright macros
+define_pdn_grid -name upright -macro -default -orient {R0 R180 MX MY} \
+    -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid upright -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.4
+add_pdn_connect -grid upright -layers {M4 M5}
+add_pdn_connect -grid upright -layers {M5 M6}

@@ -1,0 +1,2 @@
+# After detailed placement: the buffers that placement added join the supplies
+global_connect
