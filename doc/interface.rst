@@ -248,7 +248,7 @@ Bits not listed read as zero and ignore writes.
    * - 0x24
      - SHIFT
      - RW
-     - 10
+     - 8
      - [4:0] shadow requantization shift
    * - 0x30
      - ACTIVE_DELAY_INT

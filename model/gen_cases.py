@@ -297,7 +297,7 @@ def run_workload():
 def run_clock_switch():
     run = Run("clock_switch", 12, 202)
     run.program(100, delay_int=2500, delay_frac=0x80000000, delay_rate=-0x21000000,
-                phase=0xC0000000, phase_rate=0x01234567, shift=9)
+                phase=0xC0000000, phase_rate=0x01234567, shift=7)
     # one switch a request, varied request times (addr: delay in 10 ps steps)
     switches = [
         (2700, EV_CLK_SEL, 1, 0),
@@ -345,7 +345,7 @@ def run_rate():
     run.program(FRAME_CYCLES * 9 + 600, delay_int=2113, delay_frac=0x40000000,
                 delay_rate=-0x80000000, phase=0x80000000, phase_rate=0xFFFFFFFF)
     run.program(FRAME_CYCLES * 12 + 300, delay_int=9000, delay_frac=0xFFFFF000, delay_rate=0x00100000,
-                phase=0x3FFFFFFF, phase_rate=0xC0000000, shift=10)
+                phase=0x3FFFFFFF, phase_rate=0xC0000000, shift=8)
 
     # commits against the tick: BVALID at least 16 cycles before it, and just after it
     tick = FRAME_CYCLES * 13 + TICK_OFFSET
@@ -366,7 +366,7 @@ def run_rate():
 def run_reset_core():
     run = Run("reset_core", 15, 505)
     run.program(100, delay_int=2600, delay_frac=0x12345678, delay_rate=0x0C000000,
-                phase=0x01000000, phase_rate=0x02000000, shift=10)
+                phase=0x01000000, phase_rate=0x02000000, shift=8)
     run.read(FRAME_CYCLES * 3 + 800, REG_STATUS)
 
     # first reset: responses held across it keep their payload
@@ -408,7 +408,7 @@ def run_reset_core():
 def run_reset_axi():
     run = Run("reset_axi", 12, 606)
     run.program(100, delay_int=2900, delay_frac=0x30000000, delay_rate=0x11111111,
-                phase=0x20000000, phase_rate=0x03000000, shift=10)
+                phase=0x20000000, phase_rate=0x03000000, shift=8)
     base = FRAME_CYCLES * 5
     run.program(base + 560, delay_int=7000, delay_rate=0, phase=0, phase_rate=0, shift=3)
     run.read(base + 660, REG_CONTROL)
@@ -433,7 +433,7 @@ def run_reset_axi():
 def run_reset_shift():
     run = Run("reset_shift", 10, 909)
     run.program(100, delay_int=2700, delay_frac=0x0C000000, delay_rate=0x09000000,
-                phase=0x40000000, phase_rate=0x05000000, shift=10)
+                phase=0x40000000, phase_rate=0x05000000, shift=8)
     run.control(1900, EV_TEST_MODE, 21, 1)
     run.read(2100, REG_FRAME_COUNT)
 
@@ -654,7 +654,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                        "..", "tests", "cases"))
-    parser.add_argument("--width", type=int, default=10)
+    parser.add_argument("--width", type=int, default=8)
     parser.add_argument("runs", nargs="*", default=RUNS)
     args = parser.parse_args()
 

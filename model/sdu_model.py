@@ -37,7 +37,7 @@ SHADOW_RESET = {
     "delay_rate": 0,
     "phase": 0,
     "phase_rate": 0,
-    "shift": 10,
+    "shift": 8,
 }
 
 SHADOW_FIELDS = {

@@ -148,7 +148,7 @@ module model_regs (
 
     model_shadow_word #(
         .WIDTH (5),
-        .RESET (32'd10)
+        .RESET (32'd8)
     ) u_shift (
         .clk     (clk_cfg),
         .rst     (shadow_rst),

@@ -34,7 +34,7 @@ module model_step (
     localparam logic [15:0] DELAY_MIN = 16'd2112;
     localparam logic [15:0] DELAY_MAX = 16'd61312;
     localparam logic [15:0] DELAY_RESET = 16'h0840;
-    localparam logic [4:0]  SHIFT_RESET = 5'd10;
+    localparam logic [4:0]  SHIFT_RESET = 5'd8;
 
     logic        tick_q;
     logic        apply_q;

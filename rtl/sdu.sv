@@ -1,6 +1,6 @@
 // Reticulum-SDU: station delay and fringe-tracking unit
 module sdu #(
-    parameter int FFT_WIDTH = 10
+    parameter int FFT_WIDTH = 8
 ) (
     input  logic        clk_a,
     input  logic        clk_b,
