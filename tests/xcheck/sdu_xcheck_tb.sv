@@ -275,7 +275,7 @@ module sdu_xcheck_tb;
     // sequence
     initial begin
         clk_sel = 2'b00;
-        test_mode = 1'b0;
+        test_mode = 1'b1;
         scan_en = 1'b0;
         scan_in = 4'b0000;
         rst_n = 1'b0;
@@ -290,9 +290,16 @@ module sdu_xcheck_tb;
         s_axi_araddr = 8'h00;
         s_axi_rready = 1'b1;
 
-        // Both resets stay low for 30 scan_clk periods, which covers the
-        // mux settling from unknown state and the synchronizers.
-        #300;
+        // The divider toggles and has no reset, so four-state simulation can
+        // only resolve it by a pass through shift, which holds it at 0. We
+        // start in shift for ten scan_clk periods and then request clk_a.
+        test_mode = 1'b1;
+        #100;
+        test_mode = 1'b0;
+
+        // Both resets stay low for 20 more scan_clk periods, which covers the
+        // mux settling and the synchronizers.
+        #200;
         rst_n = 1'b1;
         #20;
         s_axi_aresetn = 1'b1;
