@@ -29,7 +29,14 @@ $(RESULTS)/sdu_common.sdc: constraints/sdu_common.sdc
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-floorplan: synth $(RESULTS)/sdu_common.sdc
+# ORFS does not track the outline in config.mk or the plan in setup.tcl, so
+# a change of either clears the floorplan and placement.
+$(FLOW_WORK)/floorplan.stamp: flow/config.mk flow/setup.tcl
+	$(ORFS) clean_floorplan clean_place >/dev/null
+	mkdir -p $(FLOW_WORK)
+	touch $@
+
+floorplan: synth $(RESULTS)/sdu_common.sdc $(FLOW_WORK)/floorplan.stamp
 	$(ORFS) floorplan
 
 place: floorplan
@@ -41,6 +48,7 @@ check-sdc: place
 	@for mode in $(MODES); do \
 		SDU_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_sdc.tcl \
 			RUN_LOG_NAME_STEM=check_sdc_$$mode >/dev/null || { echo "check-sdc: $$mode did not run"; exit 1; }; \
+		grep -q "check_sdc: $$mode read" $(LOGS)/check_sdc_$$mode.log || { echo "check-sdc: $$mode did not finish"; exit 1; }; \
 		if grep -E "not found|unconstrained endpoints|^Error" $(LOGS)/check_sdc_$$mode.log; then \
 			echo "check-sdc: $$mode FAIL"; exit 1; \
 		fi; \
@@ -55,11 +63,12 @@ timing-placed: place
 	@for mode in $(MODES); do \
 		SDU_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_placed.tcl \
 			RUN_LOG_NAME_STEM=timing_placed_$$mode >/dev/null || exit 1; \
+		grep -q "timing_placed: $$mode done" $(LOGS)/timing_placed_$$mode.log || { echo "timing-placed: $$mode did not finish"; exit 1; }; \
 		grep -E "^(worst slack|tns|cells:)" $(LOGS)/timing_placed_$$mode.log | sed "s/^/$$mode: /"; \
 	done
 
 picture: place
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+	openroad -python -exit flow/picture.py
 
 # Later stages run ORFS's own steps until their scripts land.
 cts: place

@@ -30,8 +30,8 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 # floorplan
 # Core from the first full synthesis: cells, scan flops, taps and macros at
 # 52% of the core on the placed design. The numbers are in flow/floorplan.tcl.
-export CORE_AREA           ?= 2.16 2.16 527.202 91.26
-export DIE_AREA            ?= 0 0 529.362 93.42
+export CORE_AREA           ?= 2.16 2.16 518.022 88.02
+export DIE_AREA            ?= 0 0 520.182 90.18
 export MACRO_PLACEMENT_TCL  = $(SDU_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2

@@ -1,10 +1,10 @@
 # sdu floorplan: macros, pins and keep-outs
 source [file join [file dirname [info script]] setup.tcl]
 
-# Core and die come from CORE_AREA and DIE_AREA in config.mk. The first full
-# synthesis gave 75,174 cells of 9,500 um2, and the first placement 10,263
-# um2 of cells and taps with scan flops and buffers. With the 24 macros'
-# 14,062 um2 that asks for a core of 46,780 um2 at 52%, so 525.04 x 89.10 um.
+# Core and die come from CORE_AREA and DIE_AREA in config.mk. Synthesis at
+# FFT_WIDTH 8 gave 64,038 cells of 7,800 um2, and 8,970 um2 with scan flops
+# and taps. With the 24 macros' 14,062 um2 that asks for a core of 44,290
+# um2 at 52%, so 515.86 x 85.86 um.
 
 set block [ord::get_db_block]
 

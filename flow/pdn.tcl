@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.0
 
@@ -29,14 +29,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # turned macros
 # Their M4 supply stripes run north-south, parallel to M5, so M6 pairs at
-# 2.16 um cross every stripe of even the 6.08 um deep 32x46. The pairs join
-# the core's M5 straps as well as M7, since a 16.8 um wide 32x46 can lie
-# between two M7 straps of one net.
+# 2.16 um cross every stripe of even the 6.08 um deep 32x46. The core grid
+# leaves M5 and M6 out over macros, so these pairs reach the mesh only
+# through M7, whose 10.8 um pitch puts a pair of straps over even the
+# 16.8 um wide 32x46.
 define_pdn_grid -name turned -macro -default -orient {R90 R270 MXR90 MYR90} \
     -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid turned -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.4
 add_pdn_connect -grid turned -layers {M4 M6}
-add_pdn_connect -grid turned -layers {M5 M6}
 add_pdn_connect -grid turned -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # upright macros

@@ -49,8 +49,8 @@ foreach {port edge x orient} {0 north 285.0 R90 1 north 371.0 R90 2 south 285.0 
 set ::sdu_pin_groups {
     {{^samp_}                                                        north  10.0  45.0 M5}
     {{^(clk_a|clk_b|scan_clk|clk_sel|clk_status)}                    north 240.0 264.0 M5}
-    {{^spec_}                                                        south 470.0 520.0 M5}
-    {{^(s_axi_|rst_n|test_mode|scan_en|scan_in|scan_out|cfg_phase)} west   48.0  90.0 M4}
+    {{^spec_}                                                        south 470.0 510.0 M5}
+    {{^(s_axi_|rst_n|test_mode|scan_en|scan_in|scan_out|cfg_phase)} west   48.0  87.0 M4}
 }
 
 # flops that stay out of scan: clock mux, divider and reset synchronizers

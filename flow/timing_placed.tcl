@@ -42,5 +42,7 @@ puts [format "cells: %d LVT, %d SLVT (%.1f%% SLVT), %d others (macros)" \
 # congestion from the global router, in the main mode only
 if {$mode == "func_a"} {
     source $::env(FASTROUTE_TCL)
-    global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+    global_route -allow_congestion -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
 }
+puts "timing_placed: $mode done"
