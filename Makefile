@@ -49,7 +49,7 @@ check-sdc: place
 		SDU_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_sdc.tcl \
 			RUN_LOG_NAME_STEM=check_sdc_$$mode >/dev/null || { echo "check-sdc: $$mode did not run"; exit 1; }; \
 		grep -q "check_sdc: $$mode read" $(LOGS)/check_sdc_$$mode.log || { echo "check-sdc: $$mode did not finish"; exit 1; }; \
-		if grep -E "not found|unconstrained endpoints|^Error" $(LOGS)/check_sdc_$$mode.log; then \
+		if grep -E "not found|^unbound endpoint|^Error" $(LOGS)/check_sdc_$$mode.log | head -20 | grep .; then \
 			echo "check-sdc: $$mode FAIL"; exit 1; \
 		fi; \
 		echo "check-sdc: $$mode PASS"; \
