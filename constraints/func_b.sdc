@@ -6,10 +6,16 @@ create_clock -name clk_b -period 976.5625 [get_ports clk_b]
 create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 
 # mode pins
-# test_mode and clk_sel[0] request clk_b, and scan is off.
+# test_mode and clk_sel[0] request clk_b.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 1 [get_ports {clk_sel[0]}]
-set_case_analysis 0 [get_ports scan_en]
+
+# The flow reads this file with ::sdu_flow_sdc set, so that scan_en stays
+# free there and gets a buffer tree like any other net.
+if {![info exists ::sdu_flow_sdc]} {
+    # scan is off in this mode
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # clock mux
 set mux u_clock.u_mux

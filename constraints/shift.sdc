@@ -6,9 +6,10 @@ create_clock -name clk_b -period 976.5625 [get_ports clk_b]
 create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 
 # mode pins
-# test_mode requests scan_clk whatever clk_sel says, and the chains shift.
+# test_mode requests scan_clk whatever clk_sel says. scan_en is left free,
+# so that both shift and capture at scan_clk are timed; held at 1 it would
+# also hold the clock gates' test enable, which passes no edge in the timer.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # clock mux
 set mux u_clock.u_mux
@@ -60,7 +61,7 @@ source /opt/signoff/sdc.tcl
 # reaches the registers as clk_core (and as clk_cfg through the bypass). The
 # resets count among them, since in test mode they drive the registers directly.
 set core_ref [at_mean_arrival clk_core]
-set shift_inputs [get_ports {rst_n s_axi_aresetn samp_data[*] samp_frame scan_in[*]
+set shift_inputs [get_ports {rst_n s_axi_aresetn samp_data[*] samp_frame scan_in[*] scan_en
     s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
     s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set shift_outputs [get_ports {spec_data[*] spec_valid spec_frame cfg_phase scan_out[*]
