@@ -18,7 +18,7 @@ RESULTS = $(FLOW_WORK)/results/asap7/sdu/base
 REPORTS = $(FLOW_WORK)/reports/asap7/sdu/base
 LOGS    = $(FLOW_WORK)/logs/asap7/sdu/base
 
-.PHONY: synth floorplan place check-sdc check-placed timing-placed picture cts route final ci-flow clean-flow
+.PHONY: synth floorplan place check-sdc check-placed timing-placed picture cts grt route final gds picture-routed ci-flow clean-flow FORCE
 
 synth:
 	$(ORFS) synth
@@ -29,9 +29,16 @@ $(RESULTS)/sdu_common.sdc: constraints/sdu_common.sdc
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-# ORFS does not track the outline in config.mk or the plan in setup.tcl, so
-# a change of either clears the floorplan and placement.
-$(FLOW_WORK)/floorplan.stamp: flow/config.mk flow/setup.tcl
+# ORFS does not track the outline and floorplan settings in config.mk or the
+# plan in setup.tcl, so a change of either clears the floorplan and
+# placement. The settings file is rewritten only when that section changes,
+# so that later stages' settings leave the placement alone.
+$(FLOW_WORK)/floorplan.settings: FORCE
+	@mkdir -p $(FLOW_WORK)
+	@sed -n '/^# floorplan/,/^# placement/p' flow/config.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_WORK)/floorplan.stamp: $(FLOW_WORK)/floorplan.settings flow/setup.tcl
 	$(ORFS) clean_floorplan clean_place >/dev/null
 	mkdir -p $(FLOW_WORK)
 	touch $@
@@ -70,18 +77,78 @@ timing-placed: place
 picture: place
 	openroad -python -exit flow/picture.py
 
-# Later stages run ORFS's own steps until their scripts land.
-cts: place
-	$(ORFS) cts
+# Stages after placement
+# Each runs ORFS's steps for its stage on the previous stage's database. The
+# stages up to placement are checked only when the placed database is
+# missing: ORFS would otherwise synthesize again after any edit of the SDC,
+# which the flow reads again after the tree.
+$(RESULTS)/3_place.odb:
+	$(MAKE) place
 
-route: cts
-	$(ORFS) route
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/config.mk flow/clock.tcl flow/clock_repair.tcl \
+		flow/scan_stitch.tcl constraints/func_a.sdc constraints/sdu_common.sdc
+	$(ORFS) do-cts
 
-final: route
-	$(ORFS) finish
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.tcl
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final.tcl
+	$(ORFS) do-finish
+
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+gds: $(RESULTS)/6_final.gds
+
+picture-routed: $(RESULTS)/6_final.odb
+	openroad -python -exit flow/picture.py $(RESULTS)/6_final.odb runs/sdu_routed.png
 
 # CI: synthesis through placement, the constraints, then the placed design
 ci-flow: check-sdc check-placed
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# verification and project checks
+.PHONY: ci test cases check-cases check-xprop check-vt check-clock check-scan
+
+# regenerate the bench cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# the committed cases must be what the model gives
+check-cases:
+	rm -rf build/ci/cases
+	mkdir -p build/ci/cases
+	python3 model/gen_cases.py --out build/ci/cases >/dev/null
+	diff -r -q tests/cases build/ci/cases --exclude=README
+
+test:
+	signoff run signoff/sdu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+check-xprop:
+	tests/xcheck/run_xcheck.sh
+
+check-vt: place
+	SDU_ODB=$(RESULTS)/3_place.odb timeout 900 openroad -exit -no_splash -threads 4 scripts/vt_share.tcl
+
+check-clock:
+	scripts/clock_tree.sh $(RESULTS)/4_cts.odb
+
+check-scan:
+	SDU_ODB=$(RESULTS)/6_final.odb timeout 900 openroad -exit -no_splash -threads 4 scripts/scan_chains.tcl
+
+# the README's test command
+ci:
+	scripts/ci.sh
