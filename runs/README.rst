@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run of the flow that decided something, newest last.
+Setup slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV, macros 10%) in
+func_a unless the row says otherwise; figures that involve the SRAM macros
+rest on their typical-only views and are estimates.
+The records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-w10
+     - c623595
+     - synthesis, FFT_WIDTH 10
+     -
+     -
+     -
+     -
+     -
+     - 75,198 cells, 23,238 um\ :sup:`2` with macros
+     - trial_synthesis.rst
+   * - synth-w8
+     - c623595 with FFT_WIDTH 8
+     - synthesis, FFT_WIDTH 8
+     -
+     -
+     -
+     -
+     -
+     - 63,994 cells, 21,862 um\ :sup:`2` with macros
+     - trial_synthesis.rst
+   * - place-w10
+     - c623595
+     - detailed placement, first outline
+     - -106.3 (clk_status[3] only)
+     - -106.3
+     - not run
+     - none
+     - not run
+     - 24,324 um\ :sup:`2`, 51%
+     - placement.rst
+   * - place-w8
+     - 2b11017
+     - detailed placement, core 515.86 x 85.86 um
+     - -115.7 (clk_status[3] only); register paths +15.4
+     - -115.7
+     - not run
+     - none (global route estimate)
+     - not run
+     - 22,855 um\ :sup:`2` with macros, 51.6%
+     - placement.rst
