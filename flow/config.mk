@@ -47,8 +47,35 @@ export PLACE_DENSITY          = 0.60
 export DONT_BUFFER_PORTS      = 0
 export POST_DETAIL_PLACE_TCL  = $(SDU_FLOW)/place.tcl
 
-# clock tree and routing
-export PRE_CTS_TCL          = $(SDU_FLOW)/clock.tcl
+# corners
+# Repair sees the slow and the fast corner, each with the macros' views.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree
+# A BUFx16f root and BUFx12 trunk from the north middle to both ends of the
+# strip, leaf clusters of 20 sinks within 40 um.
+export PRE_CTS_TCL  = $(SDU_FLOW)/clock.tcl
+export POST_CTS_TCL = $(SDU_FLOW)/clock_repair.tcl
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+	-distance_between_buffers 80 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# repair after the tree
+# clock_repair.tcl reads the SDC again once the tree is built, so the port
+# budgets follow the registers' mean arrival; it needs the source's path.
+export SDU_SDC                = $(SDU_ROOT)/constraints/func_a.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+
+# routing
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(SDU_FLOW)/route.tcl
 export SKIP_REPORT_METRICS ?= 0
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(SDU_FLOW)/final.tcl

@@ -1,0 +1,209 @@
+# After clock_tree_synthesis: macros and clk_status[3] on the tree, trunk rule, constraints on the built tree, repair
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set core_net [[[$block findInst u_clock.u_mux.u_core_or] findITerm Y] getNet]
+
+# Returns the leaf buffers of the tree below net: buffers whose output drives
+# a register clock pin.
+proc sdu_leaf_buffers {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output != "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[[$iterm getMTerm] getName] == "CLK"} {
+                set driver [$net getFirstOutput]
+                if {$driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    lappend leaves [$driver getInst]
+                }
+            }
+        }
+    }
+    return [lsort -unique $leaves]
+}
+
+proc sdu_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# macro clock pins
+# Each macro gets a buffer beside its clock pins, driven by the net that
+# drives the nearest leaf buffer, so that its clock arrives with the
+# registers' and its 25 fF a pin stay off the leaf nets.
+set leaves [sdu_leaf_buffers $core_net]
+if {![llength $leaves]} {
+    error "no leaf buffer under the clk_core net: the tree was not built"
+}
+set macro_pins {}
+foreach entry $::sdu_macro_clocks {
+    lassign $entry name pin
+    dict lappend macro_pins $name $pin
+}
+set count 0
+dict for {name pins} $macro_pins {
+    set buffer_master [[ord::get_db] findMaster [expr {[llength $pins] > 1 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+    set inst [$block findInst $name]
+    lassign [sdu_centre [[$inst findITerm [lindex $pins 0]] getBBox]] x y
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [sdu_centre [$leaf getBBox]] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest == "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $leaf $distance]
+        }
+    }
+    set parent [[[lindex $nearest 0] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "clkmacro_$count"]
+    set net [odb::dbNet_create $block "clkmacro_net_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+}
+utl::info FLW 930 "Clock: $count macro clock buffers on the clk_core tree, [llength $leaves] leaf buffers."
+
+# clock mux
+# The tree builder gives each source clock a tree to its clock gate, and
+# moves the OR to the middle of the clk_core sinks, 40 um from the gates.
+# The gates take their source ports directly and move beside the OR.
+set core_root [$block findInst u_clock.u_mux.u_core_or]
+lassign [$core_root getLocation] root_x root_y
+set removed 0
+foreach source {a b scan} {
+    set gate [$block findInst u_clock.u_mux.u_gate_$source.u_icg]
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    set chain {}
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            error "clock of [$gate getName] comes from [$driver getName], not a buffer"
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    $clock disconnect
+    $clock connect $net
+    foreach buffer $chain {
+        set output [[$buffer findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    $gate setLocation [expr {$root_x - [sdu_um 3.0]}] $root_y
+}
+utl::info FLW 933 "Clock: mux gates on their source ports, $removed source tree buffers removed."
+
+# clk_cfg divider
+# The divider register and the AO22's clk_core input join the leaf net
+# nearest to them, so that the divider is clocked with the registers.
+set divider [$block findInst [lindex $::sdu_divider_clocks 0 0]]
+lassign [sdu_centre [$divider getBBox]] x y
+set nearest ""
+foreach leaf $leaves {
+    lassign [sdu_centre [$leaf getBBox]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$nearest == "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $leaf $distance]
+    }
+}
+set leaf_net [[[lindex $nearest 0] findITerm Y] getNet]
+foreach entry $::sdu_divider_clocks {
+    [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] connect $leaf_net
+}
+utl::info FLW 934 "Clock: divider on leaf net [$leaf_net getName]."
+
+# The tree as built, for the clock check ahead of timing repair
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# clk_status[3] on the root net, ahead of the tree
+foreach name $::sdu_status_buffer {
+    [[$block findInst $name] findITerm A] connect $core_net
+}
+
+# trunk rule
+# The nets between the root and the leaf buffers carry double width and
+# spacing; the global router puts them on M6 and M7.
+create_ndr -name sdu_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 1
+        }
+    }
+    if {!$leaf && [llength [$net getBTerms]] == 0} {
+        assign_ndr -ndr sdu_trunk -net [$net getName]
+        incr trunks
+    }
+}
+utl::info FLW 931 "Clock: $trunks trunk nets on rule sdu_trunk."
+global_connect
+
+# constraints on the built tree
+# The placed SDC has port delays against the ideal clocks. They are removed
+# before the SDC is read again, now against the registers' mean arrival.
+foreach clock {clk_core clk_cfg} {
+    unset_input_delay -clock [get_clocks $clock] [all_inputs]
+    unset_output_delay -clock [get_clocks $clock] [all_outputs]
+}
+set ::clock_tree_built 1
+source $::env(SDU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# mode and scan ports
+# buffer_ports passes over inputs under case analysis, and the stitch joined
+# scan_in and scan_out straight to flops, so each port that lacks one gets a
+# buffer here. The clock ports are left to the tree.
+set buffered {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    if {[$port getName] in {clk_a clk_b scan_clk}} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+        expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? "buffer" : "other"}
+    }]
+    if {[llength $loads] == 0 || ([llength $loads] == 1 && $loads == "buffer")} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+        -buffer_name "port_buffer_[llength $buffered]" -net_name "port_net_[llength $buffered]"
+    lappend buffered [$port getName]
+}
+utl::info FLW 932 "Ports buffered: $buffered"
+
+# repair
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+report_worst_slack -max
+report_worst_slack -min
+report_tns
