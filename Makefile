@@ -127,8 +127,9 @@ clean-flow:
 cases:
 	python3 model/gen_cases.py
 
-# the committed cases must be what the model gives
+# the committed cases and tables must be what their generators give
 check-cases:
+	for generator in gen/*.py; do python3 $$generator --check || exit 1; done
 	rm -rf build/ci/cases
 	mkdir -p build/ci/cases
 	python3 model/gen_cases.py --out build/ci/cases >/dev/null
