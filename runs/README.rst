@@ -60,3 +60,43 @@ The records beside this table give the cause and the fix.
      - not run
      - 22,855 um\ :sup:`2` with macros, 51.6%
      - placement.rst
+   * - cts-1
+     - 2b11017
+     - clock tree (crashed in repair)
+     - not read
+     -
+     -
+     -
+     -
+     - clk_core 505.4 ps insertion, 103.2 ps skew at SS
+     - clock_tree.rst
+   * - cts-2
+     - 2b11017
+     - clock tree and repair
+     - -225 (s_axi_wready)
+     -
+     - -237.7 in the two-corner session
+     -
+     -
+     - clk_core 421.2 / 124.6 ps, clk_cfg 595.5 ps at SS
+     - clock_tree.rst
+   * - cts-3
+     - 2b11017
+     - clock tree with scan chains, repair
+     - -35.1 (AXI READY ports); registers +0.27
+     - -695.6 (two corners)
+     - -145.1 at FF
+     -
+     -
+     - clk_core 408.7 / 106.9 ps, clk_cfg 690.7 ps at SS
+     - clock_tree.rst
+   * - grt-1
+     - 2b11017
+     - global route, stopped in pin access
+     -
+     -
+     -
+     - not reached
+     - not reached
+     - DRT-0073 on every turned 256x128 and 128x64 macro
+     - clock_tree.rst

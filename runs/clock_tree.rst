@@ -1,0 +1,130 @@
+Clock tree and the first global route
+=====================================
+
+Three clock tree runs and one global route ran on the placed database of
+commit fda4aea (RTL 2b11017), with the scan chains stitched ahead of the
+tree in the third.
+Insertion and skew below come from the project's own check
+(``scripts/clock_tree.sh``) on each tree, from the clock port, at the slow
+(SS) and fast (FF) corners with the placement estimate of the wires, since
+nothing was routed.
+The macro clock figures rest on the SRAMs' typical-only views and are
+estimates.
+
+Run 1: the tree builder moves the clock gates
+---------------------------------------------
+
+The first tree had a BUFx16f root and a BUFx12 tree, the clock wires
+estimated on M5, and the macro clock pins taken off clk_core before the tree
+so that they would not form an early macro tree.
+
+.. code-block:: text
+
+   CTS-0011 Clock net "net1493_regs" for registers has 7761 sinks
+   func_a SS clk_core 505.4 ps insertion / 103.2 ps skew, clk_cfg 1457.8 / 11.2
+
+The tree builder moved each cell that drives a clock net to the middle of its
+sinks, so the OR that forms clk_core left the clock pins by 40 um and the
+AO22 that forms clk_cfg went 250 um west, into the model unit.
+The divider register, moved beside the root, then drove that AO22 through a
+51 fF wire with a 695 ps slew.
+The divider was also a leaf of the whole clk_core tree, so clk_cfg carried
+clk_core's full insertion before its own.
+The run crashed at the end in ``insert_buffer`` when buffering ports without
+instance names.
+
+Run 2: the divider on its own line
+----------------------------------
+
+The divider register and the AO22's clk_core input were taken off the tree
+and fed by a line of BUFx12 from the root, the mux's clock gates were joined
+straight to their ports beside the OR, and port buffers got names.
+
+.. code-block:: text
+
+   func_a SS clk_core 421.2 / skew 124.6, clk_cfg 595.5 / 11.0
+   FF clk_core 292.3 / 96.2, clk_cfg 371.5 / 11.3
+
+The divider, now early, became the earliest clk_core sink and set the skew.
+clk_cfg's own path shows where its time goes at SS: port 20 ps, mux gate 21,
+OR 37, the line 4 x 43, divider 64, inverter 31, AO22 42, and 150 ps in the
+local tree, of which 93 ps are five delay buffers that balance the 12
+ungated clk_cfg registers against the 22 gated branches.
+
+Run 3: the divider on a leaf, chains stitched
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - clk_core insertion / skew (ps)
+     - clk_cfg insertion / skew (ps)
+   * - func_a
+     - SS
+     - 408.7 / 106.9
+     - 690.7 / 11.0
+   * - func_a
+     - FF
+     - 287.2 / 96.2
+     - 436.0 / 11.3
+   * - func_b
+     - SS
+     - 407.2 / 106.9
+     - 689.2 / 11.0
+   * - func_b
+     - FF
+     - 285.9 / 96.2
+     - 434.6 / 11.3
+
+The limits are 350 ps on clk_core, 420 ps on clk_cfg and 80 ps of skew, so
+every row misses.
+The latest clk_core sink is a regfile clock pin and the earliest an FFT
+register.
+clk_cfg cannot meet 420 ps in this floorplan: its 241 registers sit at the
+west end beside the AXI4-Lite pins, 270 um from the clock pins, and the
+divider and the gated local tree come on top of clk_core's arrival there.
+
+After the tree, a single-corner reading at SS showed the registers met
+(+0.27 ps) and four ports short: ``s_axi_wready`` and ``s_axi_awready``
+-35 ps, ``s_axi_arready`` -18.7 ps and ``scan_out[3]`` -11.5 ps.
+The three READY outputs depend on their VALID inputs within the cycle, as
+the interface specifies, and the 800 ps budgets on both sides of a 1,778 ps
+clk_cfg period leave about 150 ps for the path inside the block, less the
+derates on two clock latencies.
+At FF, hold missed by up to 145 ps between clk_core and clk_cfg registers,
+because clk_cfg arrives about 200 ps after clk_core there.
+
+Global route: no pin access on the turned macros
+------------------------------------------------
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_reorder.u_port0.u_sram.u_macro/rd_out[0] (fakeram_256x128).
+   [ERROR DRT-0073] No access point for u_fft.g_pair\[0\].u_shuffle_a...g_bank\[0\].u_ram.u_macro/rdata_out[0] (fakeregfile_128x64).
+
+The router stops in pin access on every turned fakeram_256x128 and
+fakeregfile_128x64.
+In the LEF, pin 0 lies 24 nm from the end of the first M4 supply stripe.
+Upright, it is reached by an M4 stub in M4's direction; turned by 90 or 270
+degrees that stub would cross M4's direction and a via on the pin is too
+close to the stripe, and with pin 0 disconnected the next pin fails in its
+place.
+Removing the supply shapes near the pins, moving the macros by a few tens of
+nanometres and changing the via layers of pin access did not help.
+The R270 macros are also half a track off (DRT-0419).
+
+Decision
+--------
+
+Detailed routing cannot start on this floorplan.
+The next floorplan needs the two masters upright, which an 84 um
+fakeram_256x128 allows only in a core at least about 92 um tall, or a
+run-time LEF variant of each with pin 0 clear of the stripe, named in the
+sign-off configuration.
+Either needs a new floorplan and placement.
+The clk_cfg insertion and the AXI4-Lite READY paths point the same way: a
+registered READY and the AXI4-Lite slave's clk_cfg registers nearer the
+clock pins would remove both misses, and that is an architecture change
+that goes through review first.
