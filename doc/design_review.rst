@@ -9,6 +9,8 @@ or a run that covers it.
 A second reading of the plan later added four cases (C1 to C4), which were
 settled in the specification before the clocking and model units were
 written.
+The first clock tree and global route runs then showed three more faults of
+the plan (F1 to F3), which are still open and wait for the next floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,31 @@ written.
      - The divider register is held at 0 while the bypass is on.
      - bench run ``clock_switch`` (AXI traffic and cfg_phase checked after
        each shift exit)
+   * - F1
+     - The turned fakeram_256x128 and fakeregfile_128x64 macros have no pin
+       access: pin 0 lies 24 nm from the end of an M4 supply stripe, and
+       turned, its M4 stub would cross M4's direction, so the router stops
+       with DRT-0073 on every such macro.
+     - high
+     - Open. Stand the two masters upright in a core at least about 92 um
+       tall, or route to a run-time LEF variant with pin 0 clear of the
+       stripe.
+     - global route run grt-1 (runs/clock_tree.rst)
+   * - F2
+     - clk_cfg's registers sit at the west end beside the AXI4-Lite pins,
+       270 um from the clock pins, so the divider and the gated local tree
+       come on top of clk_core's arrival there: 690 ps of insertion at SS
+       against 420 ps.
+     - high
+     - Open. Place the slave's clk_cfg registers near the clock pins, which
+       a registered AXI4-Lite interface allows.
+     - clock tree run cts-3 (runs/clock_tree.rst)
+   * - F3
+     - AWREADY, WREADY and ARREADY depend on their VALID inputs within the
+       cycle, and the 800 ps budgets on both sides of a 1,778 ps clk_cfg
+       period leave about 150 ps inside the block, less the derates: -35 ps
+       at SS after the tree.
+     - medium
+     - Open. Register the READY outputs (AXI4-Lite allows READY before
+       VALID), with a one-entry holding register for the address and data.
+     - clock tree run cts-3 (runs/clock_tree.rst)
