@@ -34,22 +34,37 @@ named in each row; the runs are recorded in [runs/](runs/README.rst).
 | SLVT share | at most 25% | 5.9% | place-w8, 2b11017 |
 | Scan chains | 4, at most 3,000 flops | 4 of 2,097 to 2,098 (stitched on the placed database) | scan stitch, f9b407d |
 | Cells | about 50,000 planned | 63,994 at synthesis (FFT_WIDTH 8) | synth-w8 |
+| Insertion delay at SS, clk_core / clk_cfg | at most 350 / 420 ps | 408.7 / 690.7 ps (placement estimate) | cts-3, 2b11017 |
+| Clock skew at SS, clk_core | at most 80 ps | 106.9 ps (placement estimate) | cts-3, 2b11017 |
 
-Still open: clock tree, routing, GDS, hold, IR drop, DRC and LVS, and the
-full sign-off run (see "Status").
+Not reached yet: routing, GDS, hold at sign-off, IR drop, DRC and LVS, and
+the full sign-off run.
 
 ## Status
 
 Closed: the specification and interface (doc/), the reference model and
 the self-checking bench with nine runs, the whole RTL at full size, the
 constraints for func_a, func_b and shift, and the flow through placement
-on the designed floorplan, with the sign-off's lock, design, bench,
-coverage and mutants checks and its early run on the placed database
-passing.
+on the designed floorplan. The sign-off's lock, design, bench, coverage and
+mutants checks pass, and so does its early run on the placed database
+(lock, taps, sdc, constrained, exceptions in every mode and corner). The
+scan chains are stitched by location on the placed database and a shift
+simulation of the stitched netlist passes through all four.
 
-Open: everything after placement. The worst placed endpoint is the clk_core
-observation output `clk_status[3]`, a clock-as-data port that runs through
-the unbuffered clock net until the tree exists.
+Open, and the next work:
+
+- The first global route stops in pin access on every turned
+  fakeram_256x128 and fakeregfile_128x64, so the floorplan has to stand
+  those masters upright or route to a LEF variant (design review F1).
+- clk_cfg's insertion is 690 ps against 420 ps, because its registers sit at
+  the west end, 270 um from the clock pins (F2), and clk_core's tree is 59 ps
+  over its insertion limit and 27 ps over its skew limit.
+- The combinational AXI4-Lite READY outputs miss their budget by 35 ps after
+  the tree (F3); a registered READY is the planned fix, so the RTL is not
+  frozen yet.
+- The worst placed endpoint before the tree is the clk_core observation
+  output `clk_status[3]`, a clock-as-data port that runs through the
+  unbuffered clock net until the tree exists; after the tree it meets.
 
 ## Using the repository
 
