@@ -6,7 +6,7 @@ has 256 entries. The ROM keeps entry i' = 0 ... 127 as the pair
 {t[255 - i'], t[i']}, and the RTL reads index i at i' = min(i, 255 - i) with
 the pair swapped for i >= 128. It then rotates the sample by j^Q instead of
 negating the table values. Nothing is written unless this gives the
-specification's cos and sin for every phase P = 0 ... 1023 and no table value
+quadrant table's cos and sin for every phase P = 0 ... 1023 and no table value
 lies near a rounding step. --check compares the file in place instead.
 """
 
@@ -37,7 +37,7 @@ def folded():
 
 
 def specified(phase):
-    # cos and sin of the quadrant table in the specification
+    # cos and sin of the quadrant table
     quadrant = phase >> 8
     i = phase & 255
     t = quarter_wave

@@ -11,7 +11,7 @@ module sdu_tb;
     localparam int PREROLL = 64;
     localparam int MAX_ERRORS = 20;
 
-    // tolerances of the specification, in clk_core cycles
+    // timing tolerances, in clk_core cycles
     localparam int PENDING_BLUR = 24;
 
     // BVALID and RVALID rise one clk_cfg edge after the handshake edge
