@@ -100,3 +100,13 @@ The records beside this table give the cause and the fix.
      - not reached
      - DRT-0073 on every turned 256x128 and 128x64 macro
      - clock_tree.rst
+   * - grt-2
+     - 2b11017
+     - global route with pin access skipped
+     - -40.0 (AXI READY ports); registers met
+     - -100.9
+     - -107.1 at SS, -64.1 at FF; shift -254.4
+     - 0 (517,558 um)
+     - not reached
+     - clk_core 352.7 / 70.0 ps, clk_cfg 635.8 ps at SS
+     - clock_tree.rst

@@ -115,6 +115,65 @@ Removing the supply shapes near the pins, moving the macros by a few tens of
 nanometres and changing the via layers of pin access did not help.
 The R270 macros are also half a track off (DRT-0419).
 
+Global route with pin access skipped
+------------------------------------
+
+Global routing needs no access points, so the second attempt skipped the
+stage's pin access with a warning and routed globally with the clock trunk
+on M6 and M7.
+It ended with no overflow on any layer (M2 at 28.8%, M3 at 19.9%) and
+517,558 um of wire.
+Timing with the global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+   * - func_a
+     - SS
+     - -40.0 / -100.9
+     - -107.1 / -113.7
+   * - func_a
+     - FF
+     - +43.6 / 0
+     - -64.1 / -68.8
+   * - func_b
+     - SS
+     - +85.0 / 0
+     - -107.1 / -111.4
+   * - func_b
+     - FF
+     - +219.6 / 0
+     - -64.1 / -67.2
+   * - shift
+     - SS
+     - +56.2 / 0
+     - -254.4 / -40,933.6
+   * - shift
+     - FF
+     - +121.5 / 0
+     - -168.2 / -27,122.4
+
+All register paths meet setup; the misses in func_a are the three AXI4-Lite
+READY outputs and ``scan_out[3]`` (-2.7 ps).
+The functional hold misses are the scan chain's single hop from clk_core to
+clk_cfg, and in shift the reset synchronizers' first stages and the SE pins
+of the clk_cfg flops, which the flow's repair never saw because its reading
+of the SDC gives scan_en no input delay and the resets a false hold path.
+All come from clk_cfg reaching its registers 140 to 250 ps after clk_core.
+
+With these parasitics clk_core's tree measures 352.7 ps of insertion and
+70.0 ps of skew at SS (214.0 and 43.7 ps at FF), and clk_cfg 635.8 ps at SS
+and 363.7 ps at FF, so clk_core is 2.7 ps over its cap and clk_cfg 216 ps
+over.
+
+A scratch trial with the regfile's supply stripes moved 48 nm off the pin
+edge in a LEF copy gave every fakeregfile_128x64 pin access; the
+fakeram_256x128 still failed, so it needs more than that.
+
 Decision
 --------
 
