@@ -34,8 +34,11 @@ named in each row; the runs are recorded in [runs/](runs/README.rst).
 | SLVT share | at most 25% | 5.9% | place-w8, 2b11017 |
 | Scan chains | 4, at most 3,000 flops | 4 of 2,097 to 2,098 (stitched on the placed database) | scan stitch, f9b407d |
 | Cells | about 50,000 planned | 63,994 at synthesis (FFT_WIDTH 8) | synth-w8 |
-| Insertion delay at SS, clk_core / clk_cfg | at most 350 / 420 ps | 408.7 / 690.7 ps (placement estimate) | cts-3, 2b11017 |
-| Clock skew at SS, clk_core | at most 80 ps | 106.9 ps (placement estimate) | cts-3, 2b11017 |
+| Setup at SS, func_a, after the tree | slack 0 | -40.0 ps at the AXI4-Lite READY ports; every register path met (global-route parasitics) | grt-2, 2b11017 |
+| Hold at FF, func_a and func_b | slack 0 | -64.1 ps (one scan hop from clk_core to clk_cfg) | grt-2, 2b11017 |
+| Global-route overflow | none | none, 517,558 um | grt-2, 2b11017 |
+| Insertion delay at SS, clk_core / clk_cfg | at most 350 / 420 ps | 352.7 / 635.8 ps (global-route parasitics) | grt-2, 2b11017 |
+| Clock skew at SS, clk_core | at most 80 ps | 70.0 ps (global-route parasitics) | grt-2, 2b11017 |
 
 Not reached yet: routing, GDS, hold at sign-off, IR drop, DRC and LVS, and
 the full sign-off run.
@@ -56,10 +59,12 @@ Open, and the next work:
 - The first global route stops in pin access on every turned
   fakeram_256x128 and fakeregfile_128x64, so the floorplan has to stand
   those masters upright or route to a LEF variant (design review F1).
-- clk_cfg's insertion is 690 ps against 420 ps, because its registers sit at
-  the west end, 270 um from the clock pins (F2), and clk_core's tree is 59 ps
-  over its insertion limit and 27 ps over its skew limit.
-- The combinational AXI4-Lite READY outputs miss their budget by 35 ps after
+- clk_cfg's insertion is 636 ps against 420 ps, because its registers sit at
+  the west end, 270 um from the clock pins (F2), and clk_core's is 2.7 ps
+  over its cap. Hold in shift misses by up to 254 ps at the reset
+  synchronizers and the clk_cfg flops' scan enables, which the flow's repair
+  has not yet been given.
+- The combinational AXI4-Lite READY outputs miss their budget by 40 ps after
   the tree (F3); a registered READY is the planned fix, so the RTL is not
   frozen yet.
 - The worst placed endpoint before the tree is the clk_core observation
