@@ -18,7 +18,7 @@ RESULTS = $(FLOW_WORK)/results/asap7/sdu/base
 REPORTS = $(FLOW_WORK)/reports/asap7/sdu/base
 LOGS    = $(FLOW_WORK)/logs/asap7/sdu/base
 
-.PHONY: synth floorplan place check-sdc check-placed timing-placed picture cts grt route final gds picture-routed ci-flow clean-flow FORCE
+.PHONY: synth floorplan place check-sdc check-placed timing-placed picture cts grt timing-grt route final gds picture-routed ci-flow clean-flow FORCE
 
 synth:
 	$(ORFS) synth
@@ -110,6 +110,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 gds: $(RESULTS)/6_final.gds
+
+# Each mode at each corner on the globally routed database, one corner a session
+timing-grt: $(RESULTS)/5_1_grt.odb
+	@for mode in $(MODES); do for corner in slow fast; do \
+		SDU_MODE=$$mode SDU_CORNER=$$corner SDU_STAGE=5_1_grt $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_stage.tcl \
+			RUN_LOG_NAME_STEM=timing_grt_$${mode}_$$corner >/dev/null || exit 1; \
+		grep -q "timing_stage: $$mode $$corner done" $(LOGS)/timing_grt_$${mode}_$$corner.log || { echo "timing-grt: $$mode $$corner did not finish"; exit 1; }; \
+		grep -E "^(worst slack|tns)" $(LOGS)/timing_grt_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	done; done
 
 picture-routed: $(RESULTS)/6_final.odb
 	openroad -python -exit flow/picture.py $(RESULTS)/6_final.odb runs/sdu_routed.png
