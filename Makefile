@@ -159,6 +159,26 @@ check-clock:
 check-scan:
 	SDU_ODB=$(RESULTS)/6_final.odb timeout 900 openroad -exit -no_splash -threads 4 scripts/scan_chains.tcl
 
+# the project's checks on the final database
+.PHONY: signoff check-vt-final check-clock-final scan-shift
+
+check-vt-final: gds
+	SDU_ODB=$(RESULTS)/6_final.odb timeout 900 openroad -exit -no_splash -threads 4 scripts/vt_share.tcl
+
+check-clock-final: gds
+	scripts/clock_tree.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+
+scan-shift: gds
+	tests/scan/run_scan_shift.sh $(RESULTS)/6_final.odb
+
+# The whole sign-off from a clean checkout: the flow to GDS, the command on
+# every check, then the project's own checks; every part runs and any miss fails.
+signoff: gds
+	status=0; \
+	signoff run signoff/sdu.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k check-xprop check-vt-final check-clock-final check-scan scan-shift || status=1; \
+	exit $$status
+
 # the README's test command
 ci:
 	scripts/ci.sh
