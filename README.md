@@ -39,9 +39,11 @@ named in each row; the runs are recorded in [runs/](runs/README.rst).
 | Global-route overflow | none | none, 517,558 um | grt-2, 2b11017 |
 | Insertion delay at SS, clk_core / clk_cfg | at most 350 / 420 ps | 352.7 / 635.8 ps (global-route parasitics) | grt-2, 2b11017 |
 | Clock skew at SS, clk_core | at most 80 ps | 70.0 ps (global-route parasitics) | grt-2, 2b11017 |
+| Static drop per rail | at most 2.5% | 6.7% (OpenROAD estimate, default activity) | grid with 1 um macro halo on grt-2, f44fd59 |
 
-Not reached yet: routing, GDS, hold at sign-off, IR drop, DRC and LVS, and
-the full sign-off run.
+Not reached yet: detailed routing, GDS, DRC and LVS, and the full sign-off
+run; the RTL is not frozen, because the AXI4-Lite READY outputs are to be
+registered.
 
 ## Status
 
@@ -67,6 +69,8 @@ Open, and the next work:
 - The combinational AXI4-Lite READY outputs miss their budget by 40 ps after
   the tree (F3); a registered READY is the planned fix, so the RTL is not
   frozen yet.
+- The supply grid's first estimate of the static drop is 6.7% against
+  2.5%, worst in the rows beside the macros (runs/power_grid.rst).
 - The worst placed endpoint before the tree is the clk_core observation
   output `clk_status[3]`, a clock-as-data port that runs through the
   unbuffered clock net until the tree exists; after the tree it meets.
