@@ -110,3 +110,23 @@ The records beside this table give the cause and the fix.
      - not reached
      - clk_core 352.7 / 70.0 ps, clk_cfg 635.8 ps at SS
      - clock_tree.rst
+   * - ir-1
+     - 2b11017
+     - static drop estimate on grt-2
+     -
+     -
+     -
+     -
+     -
+     - worst drop 16.3% (2 um macro halo)
+     - power_grid.rst
+   * - ir-2
+     - 2b11017, grid of f44fd59
+     - static drop estimate on a re-gridded copy of grt-2
+     -
+     -
+     -
+     -
+     -
+     - worst drop 6.7% (1 um macro halo)
+     - power_grid.rst
