@@ -25,7 +25,7 @@ or steps {D, F} and phi at each frame tick, clamps D to [2,112, 61,312] and
 hands window q its phase, slope F >> 12 and shift.
 A window is valid when 4,096 q >= D\ :sub:`q`, counting q from the first
 marker after reset.
-The word width W is a parameter (``--width``, default 10).
+The word width W is a parameter (``--width``), 8 as the RTL is built.
 
 ``model/check_model.py`` runs before any case is written.
 It compares the FFT with numpy's FFT and the real split with numpy's real
