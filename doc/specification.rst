@@ -149,6 +149,9 @@ FFT arithmetic
 
 The FFT word is W bits for each of the real and imaginary parts, with
 W = ``FFT_WIDTH``.
+The plan put W at 10, and any width from 8 to 12 keeps the throughput; the
+design is built with 8, the width that came nearest the planned size at the
+trial synthesis (63,994 cells against 75,198 at 10).
 The arithmetic below is exact, and the reference model follows it step by
 step.
 Every result named sat\ :sub:`W` is saturated to the signed W-bit range
