@@ -71,7 +71,7 @@ set ::sdu_scan_map {
 }
 
 # utilization of the core by cells, taps and macros before the tree
-# The plan asks for 52%. The band leaves room for the few percent of cell
+# The target is 52%. The band leaves room for the few percent of cell
 # area that RTL changes and placement buffering still move, 2 points below
 # and 4 above, where the core would waste area or crowd the tree and repair
 # buffers; outside it the outline is resized from the new area.
