@@ -164,16 +164,24 @@ AXI4-Lite slave
 ---------------
 
 The slave serves one write and one read at a time, independently.
-It raises AWREADY and WREADY together, in a cycle where AWVALID and WVALID
-are both high, no write response is waiting, no commit is pending and
-neither reset is active.
+Its READY outputs come straight from registers.
+It raises AWREADY and WREADY together for one clk_cfg cycle, the cycle after
+an edge at which AWVALID and WVALID were both high, no write was in progress,
+no write response was waiting, no commit was pending and neither reset was
+active.
 The handshake completes at the clk_cfg edge that ends that cycle (edge E).
 The write takes effect one edge later, at E + 1, where BVALID rises.
-It raises ARREADY in a cycle where ARVALID is high, no read response is
-waiting and neither reset is active, and RVALID rises at E + 1 with the
-register's value at that edge.
-READY depends on VALID within the cycle, so the master must not wait for
-READY before raising VALID.
+It raises ARREADY for one cycle in the same way, after an edge at which
+ARVALID was high, no read was in progress, no read response was waiting and
+neither reset was active, and RVALID rises at E + 1 with the register's value
+at that edge.
+
+The slave waits for both AWVALID and WVALID before it raises AWREADY and
+WREADY, which AXI4-Lite allows.
+The master must therefore not wait for READY before raising VALID, and must
+hold VALID and its payload until the handshake.
+A write or read takes at least four clk_cfg cycles from the rise of VALID to
+the acceptance of its response.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +192,8 @@ READY before raising VALID.
      - a mapped, word-aligned address
    * - SLVERR
      - an unmapped address, an address with bits [1:0] not zero, or a
-       transfer accepted just before the ``rst_n`` reset reached clk_cfg (the
-       write is then dropped and the read returns zero)
+       transfer whose edge E + 1 falls inside the clk_cfg copy of the
+       ``rst_n`` reset (the write is then dropped and the read returns zero)
 
 Writes to read-only registers are ignored with OKAY.
 WSTRB selects the bytes written.
@@ -310,7 +318,9 @@ Requests that meet
    * - ``rst_n`` against an accepted AXI4-Lite transfer
      - The transfer completes; if its response falls in the reset, it is
        SLVERR, with the write dropped or the read data zero.
-       No new transfer is accepted until the reset ends.
+       A READY that rises at the edge where the reset reaches clk_cfg still
+       completes its handshake.
+       After that no new transfer is accepted until the reset ends.
    * - ``s_axi_aresetn`` against an accepted transfer
      - The transfer is abandoned, as AXI4 specifies for its reset.
        The master must itself be in reset.

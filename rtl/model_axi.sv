@@ -1,8 +1,10 @@
 // AXI4-Lite slave handshake of the model unit
-// A write or read is accepted when both halves of its request are valid and the
-// slave is free, and the request is registered at that edge. It is carried out
-// at the next clk_cfg edge, where BVALID or RVALID rises. A transfer whose
-// second edge finds rst_cfg active is answered with SLVERR and has no effect.
+// READY comes from registers, so no port path runs from VALID to READY within
+// a clk_cfg cycle. When both halves of a request are valid and the slave is
+// free, READY rises for one cycle and the request is registered at the edge
+// that ends it. The request is carried out at the next edge, where BVALID or
+// RVALID rises. A request whose second edge finds rst_cfg active is answered
+// with SLVERR and has no effect.
 module model_axi (
     input  logic        clk_cfg,
     input  logic        rst_cfg,
@@ -41,6 +43,8 @@ module model_axi (
     localparam logic [1:0] RESP_OKAY   = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+    logic write_ready;
+    logic read_ready;
     logic write_busy;
     logic read_busy;
     logic write_accept;
@@ -51,13 +55,24 @@ module model_axi (
     logic rdata_enable;
 
     // ready
-    assign write_accept = s_axi_awvalid & s_axi_wvalid & ~write_busy & ~s_axi_bvalid
-                        & ~commit_pending & ~rst_cfg & ~rst_axi;
-    assign read_accept  = s_axi_arvalid & ~read_busy & ~s_axi_rvalid & ~rst_cfg & ~rst_axi;
+    always_ff @(posedge clk_cfg) begin
+        if (rst_axi) begin
+            write_ready <= 1'b0;
+            read_ready  <= 1'b0;
+        end else begin
+            write_ready <= ~write_ready & s_axi_awvalid & s_axi_wvalid & ~write_busy
+                         & ~s_axi_bvalid & ~commit_pending & ~rst_cfg;
+            read_ready  <= ~read_ready & s_axi_arvalid & ~read_busy & ~s_axi_rvalid & ~rst_cfg;
+        end
+    end
 
-    assign s_axi_awready = write_accept;
-    assign s_axi_wready  = write_accept;
-    assign s_axi_arready = read_accept;
+    assign s_axi_awready = write_ready;
+    assign s_axi_wready  = write_ready;
+    assign s_axi_arready = read_ready;
+
+    // handshake
+    assign write_accept = write_ready & s_axi_awvalid & s_axi_wvalid;
+    assign read_accept  = read_ready & s_axi_arvalid;
 
     // write request
     clock_gate u_gate_write (
