@@ -327,6 +327,10 @@ module sdu_tb;
     bit  hs_ar;
     bit  hs_r;
 
+    // READY registers as loaded at the coming clk_cfg edge
+    int  aw_ready_next;
+    int  ar_ready_next;
+
     // reset state seen by the slave, counted in clk_cfg edges
     bit  core_reset_low;
     bit  axi_reset_low;
@@ -373,15 +377,24 @@ module sdu_tb;
     endfunction
 
     task automatic check_ready(input string name, input logic ready, input int expected);
-        if (expected != 2 && ready !== expected[0])
+        if (ready !== 1'b0 && ready !== 1'b1 || expected != 2 && ready !== expected[0])
             fail($sformatf("%s is %b, expected %0d", name, ready, expected));
     endtask
+
+    // A READY register loads only from low, so it is high for one cycle at a
+    // time. The slave is judged on the READY value it showed, which keeps the
+    // model exact after a cycle where either value was allowed.
+    function automatic int ready_load(input logic ready, input bit valid, input int blocked);
+        if (ready === 1'b1)
+            return 0;
+        return and_not(valid, blocked);
+    endfunction
 
     bit axi_trace;
 
     task automatic axi_step();
         int blocked;
-        int expected;
+        int axi_held;
 
         // effects of the clk_cfg edge that just passed
         if (core_reset_edges < 1000)
@@ -467,8 +480,9 @@ module sdu_tb;
                 s_axi_wvalid = 1'b1;
             end
         end
-        // a transfer aligned to the edge at which rst_n reaches clk_cfg
-        if (align && core_reset_low && core_reset_edges == 1)
+        // A transfer presented in the cycle where rst_n falls has its READY
+        // cycle just before rst_cfg takes hold and its handshake at that edge.
+        if (align && core_reset_low && core_reset_edges == 0)
             align_now = 1'b1;
         if (!write_busy && (!axi_reset_low || axi_reset_keep) && (!align || align_now) && write_next < event_count && int'(ev_cycle(write_next)) <= next_cycle) begin
             write_event = write_next;
@@ -518,18 +532,20 @@ module sdu_tb;
                      s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, exp_bvalid, s_axi_rvalid, s_axi_rready, exp_rvalid,
                      s_axi_arvalid, s_axi_arready, pending);
 
+        // s_axi_aresetn at the coming edge drops a handshake made there
+        axi_held = reset_block(axi_reset_low, axi_reset_edges, axi_reset_ever);
+
         // write channel
-        blocked = or3(reset_block(core_reset_low, core_reset_edges, core_reset_ever),
-                      reset_block(axi_reset_low, axi_reset_edges, axi_reset_ever));
-        blocked = or3(blocked, pending);
-        blocked = or3(blocked, b_delay > 0 ? 1 : exp_bvalid);
-        expected = and_not(s_axi_awvalid && s_axi_wvalid, blocked);
-        check_ready("AWREADY", s_axi_awready, expected);
-        check_ready("WREADY", s_axi_wready, expected);
+        check_ready("AWREADY", s_axi_awready, aw_ready_next);
+        check_ready("WREADY", s_axi_wready, aw_ready_next);
         if (s_axi_awready !== s_axi_wready)
             fail("AWREADY and WREADY differ");
-        if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready)
+        if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready && axi_held == 0)
             hs_aw = 1'b1;
+        blocked = or3(reset_block(core_reset_low, core_reset_edges, core_reset_ever), axi_held);
+        blocked = or3(blocked, pending);
+        blocked = or3(blocked, b_delay > 0 ? 1 : exp_bvalid);
+        aw_ready_next = ready_load(s_axi_awready, s_axi_awvalid && s_axi_wvalid, blocked);
         if (exp_bvalid != 2 && s_axi_bvalid !== exp_bvalid[0])
             fail($sformatf("BVALID is %b, expected %0d", s_axi_bvalid, exp_bvalid));
         // an OKAY response holds steady; one that the reset turns into SLVERR is judged at its handshake
@@ -541,13 +557,12 @@ module sdu_tb;
             hs_b = 1'b1;
 
         // read channel
-        blocked = or3(reset_block(core_reset_low, core_reset_edges, core_reset_ever),
-                      reset_block(axi_reset_low, axi_reset_edges, axi_reset_ever));
-        blocked = or3(blocked, r_delay > 0 ? 1 : exp_rvalid);
-        expected = and_not(s_axi_arvalid, blocked);
-        check_ready("ARREADY", s_axi_arready, expected);
-        if (s_axi_arvalid && s_axi_arready)
+        check_ready("ARREADY", s_axi_arready, ar_ready_next);
+        if (s_axi_arvalid && s_axi_arready && axi_held == 0)
             hs_ar = 1'b1;
+        blocked = or3(reset_block(core_reset_low, core_reset_edges, core_reset_ever), axi_held);
+        blocked = or3(blocked, r_delay > 0 ? 1 : exp_rvalid);
+        ar_ready_next = ready_load(s_axi_arready, s_axi_arvalid, blocked);
         if (exp_rvalid != 2 && s_axi_rvalid !== exp_rvalid[0])
             fail($sformatf("RVALID is %b, expected %0d", s_axi_rvalid, exp_rvalid));
         if (s_axi_rvalid && exp_rvalid != 0 && !r_abandoned && (s_axi_rready || exp_rresp == 2'b00)) begin
@@ -730,6 +745,8 @@ module sdu_tb;
         hs_b = 1'b0;
         hs_ar = 1'b0;
         hs_r = 1'b0;
+        aw_ready_next = 0;
+        ar_ready_next = 0;
         skew_count = 0;
         skew_pending = 0;
         write_busy = 1'b0;
