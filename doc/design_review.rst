@@ -89,8 +89,8 @@ the plan (F1 to F3), which are still open and wait for the next floorplan.
        waited for ever.
      - medium
      - The handshake state resets on s_axi_aresetn only; during rst_n the
-       slave completes accepted transfers with SLVERR and holds AWREADY and
-       ARREADY low.
+       slave completes accepted transfers with SLVERR and raises no new
+       READY.
      - bench run ``reset_core`` (rst_n between an accepted read and its
        RVALID and between a write and its BVALID, access right after)
    * - C1

@@ -58,9 +58,10 @@ The checks are exact:
 
 * spec_data, spec_valid and spec_frame in every cycle from the release of
   reset, against ``expect.hex`` (idle before cycle 2,618);
-* AWREADY and WREADY high together, exactly in the cycles where both VALIDs
-  are high, no response is waiting, no commit is pending and neither reset
-  holds, and ARREADY likewise;
+* AWREADY and WREADY high together for exactly one cycle, the cycle after an
+  edge at which both VALIDs were high, READY was low, no transfer was in
+  progress, no response was waiting, no commit was pending and neither reset
+  held, and ARREADY likewise;
 * BVALID and RVALID in every clk_cfg cycle, BRESP, RRESP and RDATA while
   VALID is high, and the register values against the model;
 * cfg_phase alternating in the functional modes, high in shift and low in
@@ -180,10 +181,11 @@ the reading below.
    * - Point
      - Reading
    * - AXI4-Lite response timing
-     - READY is high in the cycle in which VALID is seen, and BVALID or
-       RVALID rises at the clk_cfg edge after the handshake edge, as in the
-       design review's case R8 (AR accepted at edge n, RVALID due at n+1).
-       The read data are those of the handshake edge.
+     - READY is a register and rises in the cycle after the edge at which
+       VALID is seen. BVALID or RVALID rises at the clk_cfg edge after the
+       handshake edge, as in the design review's case R8 (AR accepted at
+       edge n, RVALID due at n+1), with the data that the interface
+       document gives for that edge.
    * - rst_n against a held response
      - A response already presented keeps its payload (OKAY and its data),
        as AXI requires while VALID is high. A transfer accepted at the edge
