@@ -30,7 +30,7 @@ $(RESULTS)/sdu_common.sdc: constraints/sdu_common.sdc
 	cp $< $@
 
 # ORFS does not track the outline and floorplan settings in config.mk or the
-# plan in setup.tcl, so a change of either clears the floorplan and
+# floorplan's own scripts, so a change of either clears the floorplan and
 # placement. The settings file is rewritten only when that section changes,
 # so that later stages' settings leave the placement alone.
 $(FLOW_WORK)/floorplan.settings: FORCE
@@ -38,7 +38,9 @@ $(FLOW_WORK)/floorplan.settings: FORCE
 	@sed -n '/^# floorplan/,/^# placement/p' flow/config.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_WORK)/floorplan.stamp: $(FLOW_WORK)/floorplan.settings flow/setup.tcl
+$(FLOW_WORK)/floorplan.stamp: $(FLOW_WORK)/floorplan.settings flow/setup.tcl flow/floorplan.tcl \
+		flow/tapcell.tcl flow/pdn.tcl flow/scan.tcl flow/fence.tcl \
+		flow/place_release.tcl
 	$(ORFS) clean_floorplan clean_place >/dev/null
 	mkdir -p $(FLOW_WORK)
 	touch $@

@@ -62,7 +62,10 @@ set resets [get_ports {rst_n s_axi_aresetn}]
 # plain registers. They are bounded like the crossings of the mux.
 set_max_delay -ignore_clock_latency $async_bound -from $resets
 # The reset synchronizers take either value at an edge, so no hold bound applies.
-set_false_path -hold -from $resets
+# The flow instead holds the resets to shift's hold budget, below.
+if {![info exists ::sdu_flow_sdc]} {
+    set_false_path -hold -from $resets
+}
 
 # bypass flag into the divider
 set bypass_flag [get_cells $mux.on_scan*]
@@ -96,3 +99,12 @@ set_input_delay {*}$cfg_ref -max 800.0 $axi_inputs
 set_input_delay {*}$cfg_ref -min 0.0 $axi_inputs
 set_output_delay {*}$cfg_ref -max 800.0 $axi_outputs
 set_output_delay {*}$cfg_ref -min 0.0 $axi_outputs
+
+# shift hold in the flow
+# Repair reads only this mode. In shift the resets and scan_en reach the
+# registers at scan_clk through the same tree, with a hold budget of 0 at the
+# mean arrival, so the flow gives them that budget here and repairs both
+# modes' hold in one pass.
+if {[info exists ::sdu_flow_sdc]} {
+    set_input_delay {*}$core_ref -min 0.0 [get_ports {rst_n s_axi_aresetn scan_en}]
+}

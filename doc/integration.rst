@@ -13,7 +13,8 @@ The unit is a strip of about 6:1 between the unpacker to the north and the
 cross-multiply array to the south.
 Samples enter on the north edge near the west end, spectra leave on the south
 edge near the east end, and the clocks come in at the middle of the north edge
-from the column's clock spine.
+from the column's clock spine, with ``clk_sel``, ``clk_status`` and
+``test_mode`` beside them.
 AXI4-Lite, scan, reset and ``cfg_phase`` are on the west short edge.
 The block's supply pins are its M9 straps, and signals stay on M1 to M7, so
 the chip's M8 and M9 mesh runs over the unit.

@@ -462,8 +462,9 @@ project's four-state check starts in shift for a few scan_clk cycles.
      - Datapath, active model, parameter queue, shadow model and commit flag
        are reset, and the frame timing waits for a new first marker.
        The AXI4-Lite handshake state is kept.
-       The slave holds AWREADY and ARREADY low, and a transfer that it has
-       already accepted completes with SLVERR.
+       The slave raises no READY while the reset lasts. A READY loaded at
+       the edge where the reset reaches clk_cfg still completes its
+       handshake, and every transfer accepted then completes with SLVERR.
        ``spec_valid`` and ``spec_frame`` are low and ``spec_data`` is zero.
    * - ``s_axi_aresetn`` alone
      - The slave's handshake state, the shadow model and the commit flag are
@@ -473,12 +474,13 @@ project's four-state check starts in shift for a few scan_clk cycles.
      - The datapath reset ends at the second rising edge of clk_core after
        ``rst_n`` rises.
        A marker in the first cycle after that edge is taken.
-       The slave accepts requests again once its clk_cfg copy of the reset
-       has ended, two clk_cfg edges after ``rst_n`` rises; a request
-       presented earlier waits with its READY low.
+       The clk_cfg copy of the reset ends at the second clk_cfg edge after
+       ``rst_n`` rises.
+       A request presented earlier waits with its READY low, sees READY rise
+       at the third edge and is accepted at the fourth.
    * - First cycles after ``s_axi_aresetn`` ends
-     - The slave's READY outputs stay low for two clk_cfg edges, then a
-       waiting request is accepted.
+     - The slave's READY outputs stay low for two clk_cfg edges and rise at
+       the third, and a waiting request is accepted at the fourth.
 
 Test
 ----
@@ -554,13 +556,25 @@ The first estimate was 6,000 um\ :sup:`2` of cells and 14,060 um\ :sup:`2` of
 macros, or 482 x 80 um; the outline is fixed at RTL freeze from the measured
 area (see the README).
 
-The fakeram_256x128 is 84 um tall and does not fit upright in an 80 um
-strip, so the reorder and FFT macros are turned R90 or R270 and lie along
-the north and south edges, with their pins towards the middle band.
-Each lane's six shuffle macros (173.6 um end to end when turned) stand in
-two rows, about 19 um deep with a 2 um channel between the rows.
+Only masters whose M4 obstruction stops short of the pin edge can be
+turned. The fakeregfile_64x64 and fakeregfile_32x46 keep 0.1 um of it and
+lie turned R90 or R270 along the north and south edges, with their pins
+towards the middle band, in two rows about 19 um deep with a 2 um channel
+between the rows.
+The fakeram_256x128 and fakeregfile_128x64 are obstructed up to the pin edge,
+and turned they leave the router no pin access (design review F1), so they
+stand upright with their pins on the west (R0) or east (MY) edge.
+The 84 um fakeram_256x128 then spans the core's height.
+The four reorder macros stand back to back in bank order, port 0 facing west
+towards the FFT, port 3 facing east towards the rotator, and ports 1 and 2
+facing a 24 um band between the pairs that holds rows of its own.
+Signals cross the reorder macros on M5 to M7.
+Each lane's three fakeregfile_128x64 stand at its edge in pipeline order,
+the first facing west, the other two facing east into slots of about 10 um.
 The eight delay banks stand upright along the south edge at the west end, in
 mirrored pairs whose pin edges face a shared channel.
+Every macro is moved by less than one track pitch so that its pins' centres
+lie on the M4 and M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -569,25 +583,35 @@ mirrored pairs whose pin edges face a shared channel.
      - North edge
      - Middle band
      - South edge
-   * - 0 to 165
+   * - 0 to 180
      - sample pins, input registers
      - delay write packing, read windows
      - 8 delay banks in four pairs
-   * - 165 to 270
-     - lane 0 shuffle macros; clock pins and mux near x = 240
+   * - 180 to 275
+     - lane 0 shuffle macros; clock pins near x = 250
      - FFT stages in pipeline order
      - lane 1 shuffle macros
-   * - 270 to 440
-     - two reorder macros
-     - real split
-     - two reorder macros
-   * - 440 to 482
+   * - 275 to 300
+     - clock mux, divider and the clk_cfg registers
+     - FFT output
      -
-     - rotator
+   * - 300 to 395
+     - four reorder macros across the strip
+     - four reorder macros across the strip
+     - four reorder macros across the strip
+   * - 395 to 518
+     -
+     - real split and rotator
      - spectra pins
 
-AXI4-Lite, scan and reset pins are on the west edge, with the model unit
-beside them.
+AXI4-Lite, scan and reset pins are on the west edge, with the model unit's
+clk_core part beside them.
+The AXI4-Lite slave and the register map run on clk_cfg. Their flops and
+clock gates are set out in a 21 x 12 um box at the north middle, beside the
+clock mux and divider, and held there through global placement, so that
+clk_cfg's tree stays within its insertion cap (design review F2).
+Every AXI4-Lite output is a register output and every input is registered,
+so the ports reach the fence over paths of one clk_cfg cycle.
 
 Power
 -----
@@ -596,6 +620,8 @@ Signals use M1 to M7, and M8 and M9 carry only the supply mesh.
 The block's supply pins are its M9 straps.
 Over each row of turned macros a macro grid of M6 VDD and VSS pairs, under
 6 um a net, crosses every M4 supply stripe of the macros.
+Over each upright macro, whose stripes run east to west, a grid of M5 pairs
+crosses them.
 The static drop must stay within 2.5% on each rail, with 3 mW for each
 fakeram_256x128 and fakeregfile_128x64 and 2 mW for each other macro.
 The whole budget belongs to this level, since the design is flat.

@@ -45,6 +45,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export DONT_BUFFER_PORTS      = 0
+# The clk_cfg registers are set out beside the clock mux after the rows are
+# cut, held through global placement and released before legalization.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SDU_FLOW)/fence.tcl
+export POST_GLOBAL_PLACE_TCL        = $(SDU_FLOW)/place_release.tcl
 export POST_DETAIL_PLACE_TCL  = $(SDU_FLOW)/place.tcl
 
 # corners

@@ -8,15 +8,14 @@ set ::scan_column_width 2.0
 # We put no lockup latch between clk_core and clk_cfg. In shift, clk_cfg is
 # clk_core through the divider's AO22, one clock on two branches that the tree
 # builder balances, so a hop between them is an ordinary timed path that gets
-# hold repair. The clk_cfg flops close one chain, which leaves a single
-# crossing, from clk_core into clk_cfg; the functional modes, with the divider
-# register in clk_cfg's path, ask that hop for more hold than shift does.
-# A scan flop on any other clock stops the script.
+# hold repair. A scan flop on any other clock stops the script.
 set ::scan_core_root u_clock.u_mux.u_core_or
 set ::scan_cfg_root  u_clock.u_divider.u_cfg_mux
 
-# The clk_cfg flops sit in the north-west beside the AXI pins, so they end the
-# northmost chain just before its scan_out pin.
+# The clk_cfg flops sit in their fence at the north middle. The northmost
+# chain takes them as one group where its westward half passes them, which
+# gives two crossings and keeps the chain's end on a clk_core flop near the
+# west edge, so scan_out is timed from the same tree as the other chains.
 set ::scan_cfg_chain 3
 
 proc scan_name {object} {
@@ -144,8 +143,18 @@ for {set i 0} {$i < $::scan_chain_count} {incr i} {
     set order [concat \
         [scan_serpentine [lrange $band 0 [expr {$half - 1}]] east] \
         [scan_serpentine [lrange $band $half end] west]]
-    if {$i == $::scan_cfg_chain} {
-        set order [concat $order [scan_serpentine $cfg_flops east]]
+    if {$i == $::scan_cfg_chain && [llength $cfg_flops]} {
+        set cfg_x 0.0
+        foreach flop $cfg_flops {
+            set cfg_x [expr {$cfg_x + [lindex $flop 1]}]
+        }
+        set cfg_x [expr {$cfg_x / [llength $cfg_flops]}]
+        set splice $half
+        while {$splice < [llength $order] && [lindex $order $splice 1] > $cfg_x} {
+            incr splice
+        }
+        set order [concat [lrange $order 0 [expr {$splice - 1}]] \
+            [scan_serpentine $cfg_flops west] [lrange $order $splice end]]
     }
     lappend orders $order
 }

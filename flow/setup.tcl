@@ -3,11 +3,18 @@
 # macro rows
 # Each slot: instance regex, edge, x from the core's west edge (um), row
 # (0 against the edge, 1 the next row in), orientation. Neighbours in a row
-# keep 0.1 um apart, so that the 48 nm snap below never makes them overlap.
-# Turned macros have their pins on the side toward the middle band: R90 on
-# the north edge, R270 on the south. The delay banks stand upright in
-# mirrored pairs (MY left, R0 right) with their pin edges facing a 7.02 um
-# channel, 4.5 um between pairs.
+# keep 0.1 um apart, so that the pin snap below never makes them overlap.
+# Upright macros have their pins on the west edge (R0) or the east edge
+# (MY). Turned macros have their pins on the side toward the middle band:
+# R90 on the north edge, R270 on the south.
+#
+# Only masters whose M4 obstruction stops short of the pin edge can be
+# turned: the fakeram_256x128 and the fakeregfile_128x64 have none of that
+# clearance, and turned they gave no pin access, so they stand upright. The
+# 84 um fakeram_256x128 then spans the core's height.
+#
+# The delay banks stand in mirrored pairs (MY left, R0 right) with their
+# pin edges facing a 7.02 um channel, 4.5 um between pairs.
 set ::sdu_bank_channel 7.02
 set ::sdu_rf_channel   2.0
 set ::sdu_halo         2.0
@@ -25,32 +32,51 @@ foreach bank {0 1 2 3 4 5 6 7} {
     lappend ::sdu_slots [list "^u_delay\\.u_bank\\.g_bank\\\[$bank\\\]\\." south $x 0 $orient]
 }
 
-# FFT shuffles in pipeline order, two rows a lane: 512 (two macros), 256, 128, 64, 32
-foreach {lane edge orient} {0 north R90 1 south R270} {
+# FFT shuffles in pipeline order: 512 (two macros), 256, 128, 64, 32
+# The three fakeregfile_128x64 of a lane stand upright at the edge. The first
+# faces west into the open band, the other two face east into slots of about
+# 10 um that carry their pins to the middle band. The shorter shuffles lie
+# turned in two rows beside them.
+foreach {lane edge turned} {0 north R90 1 south R270} {
     set shuffle "^u_fft\\.g_pair\\\[%d\\\]\\.u_shuffle_%s\\.g_\[a-z0-9_\]+\\.u_lane$lane\\."
     lappend ::sdu_slots \
-        [list "[format $shuffle 0 a]g_two_banks\\.g_bank\\\[0\\\]\\." $edge 180.0 0 $orient] \
-        [list "[format $shuffle 0 a]g_two_banks\\.g_bank\\\[1\\\]\\." $edge 180.0 1 $orient] \
-        [list "[format $shuffle 0 b]"                                 $edge 213.7 0 $orient] \
-        [list "[format $shuffle 1 a]"                                 $edge 213.7 1 $orient] \
-        [list "[format $shuffle 2 a]"                                 $edge 247.4 0 $orient] \
-        [list "[format $shuffle 1 b]"                                 $edge 241.8 1 $orient]
+        [list "[format $shuffle 0 a]g_two_banks\\.g_bank\\\[0\\\]\\." $edge 180.0 0 R0] \
+        [list "[format $shuffle 0 a]g_two_banks\\.g_bank\\\[1\\\]\\." $edge 188.46 0 MY] \
+        [list "[format $shuffle 0 b]"                                    $edge 208.82 0 MY] \
+        [list "[format $shuffle 1 a]"                                    $edge 227.0 0 $turned] \
+        [list "[format $shuffle 2 a]"                                    $edge 255.1 0 $turned] \
+        [list "[format $shuffle 1 b]"                                    $edge 227.0 1 $turned]
 }
 
-# reorder banks: bank 0 (ports 0 and 1) north, bank 1 south, words below
-# 256 in the west macro of each
-foreach {port edge x orient} {0 north 285.0 R90 1 north 371.0 R90 2 south 285.0 R270 3 south 371.0 R270} {
-    lappend ::sdu_slots [list "^u_reorder\\.u_port$port\\." $edge $x 0 $orient]
+# reorder banks
+# The four fakeram_256x128 stand as walls across the strip, back to back in
+# bank order. Port 0 faces west toward the FFT, port 3 east toward the
+# rotator, and ports 1 and 2 share a 24 um band between the pairs, wide
+# enough for rows of their own.
+foreach {port x orient} {0 300.0 R0 1 316.82 MY 2 357.54 R0 3 374.36 MY} {
+    lappend ::sdu_slots [list "^u_reorder\\.u_port$port\\." south $x 0 $orient]
 }
+
+# clk_cfg registers
+# The AXI4-Lite slave and the model's register map run on clk_cfg. Their
+# flops and clock gates start in a box beside the clock mux and divider at
+# the north middle (x from the core's west edge, x end, depth), so that
+# clk_cfg's tree stays short; their ports and the model's readers reach them
+# over registered paths.
+set ::sdu_cfg_cells {^u_model\.u_(axi|regs)\.}
+set ::sdu_cfg_fence {276.0 297.0 12.0}
+set ::sdu_cfg_fence_density 0.5
 
 # pins
 # Each group: port regex, edge, from, to (um along the edge from the west or
-# south end of the die), layer
+# south end of the die), layer. test_mode goes with the clock pins, since
+# it selects the mux's source; from the west edge its held net broke the
+# slew limit at the mux's synchronizers.
 set ::sdu_pin_groups {
     {{^samp_}                                                        north  10.0  45.0 M5}
-    {{^(clk_a|clk_b|scan_clk|clk_sel|clk_status)}                    north 240.0 264.0 M5}
+    {{^(clk_a|clk_b|scan_clk|clk_sel|clk_status|test_mode)}          north 240.0 264.0 M5}
     {{^spec_}                                                        south 470.0 510.0 M5}
-    {{^(s_axi_|rst_n|test_mode|scan_en|scan_in|scan_out|cfg_phase)} west   48.0  87.0 M4}
+    {{^(s_axi_|rst_n|scan_en|scan_in|scan_out|cfg_phase)}           west   48.0  87.0 M4}
 }
 
 # flops that stay out of scan: clock mux, divider and reset synchronizers
@@ -113,16 +139,16 @@ proc sdu_macros {} {
 }
 
 # Returns the planned box and orientation of one slot, in um. Turned macros
-# take the master's height as width. Corners sit on the 48 nm grid of the M4
-# and M5 tracks, so that every macro pin lies on a track; R90 needs half a
-# pitch more, since it puts the pins 12 nm before its grid.
+# take the master's height as width. The corner is then moved by less than
+# one pitch so that the pins' centres lie on the M5 and M4 tracks, which
+# every pin of these masters shares, since they are spaced by whole pitches.
 proc sdu_slot_box {slot master} {
     lassign $slot pattern edge x row orient
     lassign [sdu_core] cx0 cy0 cx1 cy1
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set width  [expr {[$master getWidth]  / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    if {$orient in {R90 R270 MXR90 MYR90}} {
+    if {$orient in {R90 R270}} {
         lassign [list $height $width] width height
     }
     set depth [expr {$row * ($height + $::sdu_rf_channel)}]
@@ -131,12 +157,50 @@ proc sdu_slot_box {slot master} {
     } else {
         set y [expr {$cy0 + $depth}]
     }
-    set x [expr {floor(($cx0 + $x) / 0.048) * 0.048}]
-    set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
-    if {$orient == "R90"} {
-        set x [expr {$x + 0.024}]
+    set x [expr {$cx0 + $x}]
+
+    # first signal pin's centre, from the placed corner
+    set pin_box ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] == "SIGNAL"} {
+            set pin_box [$mterm getBBox]
+            break
+        }
     }
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set master_width  [expr {[$master getWidth]  / double($dbu)}]
+    set master_height [expr {[$master getHeight] / double($dbu)}]
+    switch $orient {
+        R0   { set offset [list $px $py] }
+        MY   { set offset [list [expr {$master_width - $px}] $py] }
+        R90  { set offset [list [expr {$master_height - $py}] $px] }
+        R270 { set offset [list $py [expr {$master_width - $px}]] }
+        default { error "orientation $orient has no pin offset" }
+    }
+
+    # snap toward the middle of the core
+    set x [sdu_snap $x [lindex $offset 0] M5 x [expr {$x + $width / 2 < ($cx0 + $cx1) / 2}]]
+    set y [sdu_snap $y [lindex $offset 1] M4 y [expr {$edge == "south"}]]
     return [list $x $y [expr {$x + $width}] [expr {$y + $height}] $orient]
+}
+
+# Moves a corner coordinate up or down by less than one track pitch, so
+# that corner + offset lies on a track of the layer.
+proc sdu_snap {corner offset layer axis up} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    if {$axis == "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    set origin [expr {$origin / double($dbu)}]
+    set step [expr {$step / double($dbu)}]
+    set tracks [expr {($corner + $offset - $origin) / $step}]
+    set track [expr {$up ? ceil($tracks - 1e-6) : floor($tracks + 1e-6)}]
+    return [expr {round(($origin + $track * $step - $offset) * $dbu) / double($dbu)}]
 }
 
 # Returns {slot instance} for every slot, with an error for a slot that
