@@ -22,7 +22,7 @@ set_wire_rc -clock -layer M5
 # The tree builder moves each gate that drives a clock net, the AO22 too, to
 # the middle of its sinks. The divider register and the AO22's clk_core
 # input leave the net here, so that the AO22 is no sink of the clk_core tree;
-# after the tree they join the leaf net nearest the divider, at the west end.
+# after the tree they join its root net, ahead of the trunk.
 set core_root [$block findInst u_clock.u_mux.u_core_or]
 set cfg_root [$block findInst u_clock.u_divider.u_cfg_mux]
 set divider [get_cells -quiet {u_clock.u_divider.divider_q*}]

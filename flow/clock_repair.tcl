@@ -111,23 +111,29 @@ foreach source {a b scan} {
 utl::info FLW 933 "Clock: mux gates on their source ports, $removed source tree buffers removed."
 
 # clk_cfg divider
-# The divider register and the AO22's clk_core input join the leaf net
-# nearest to them, so that the divider is clocked with the registers.
+# The divider register takes clk_core from the root net, ahead of the trunk,
+# so that clk_cfg's tree starts about as early as clk_core's and its
+# registers are clocked with clk_core's. On a leaf net clk_cfg came a whole
+# insertion delay late (430 ps at FF) and its registers missed hold against
+# clk_core by 176 ps. The AO22's bypass input also takes the root, through
+# two buffers that stand in for the divider's clock-to-output, so that shift
+# sees about the same clk_cfg arrival as the functional modes.
 set divider [$block findInst [lindex $::sdu_divider_clocks 0 0]]
-lassign [sdu_centre [$divider getBBox]] x y
-set nearest ""
-foreach leaf $leaves {
-    lassign [sdu_centre [$leaf getBBox]] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$nearest == "" || $distance < [lindex $nearest 1]} {
-        set nearest [list $leaf $distance]
-    }
+[$divider findITerm [lindex $::sdu_divider_clocks 0 1]] connect $core_net
+lassign [sdu_centre [[$block findInst [lindex $::sdu_divider_clocks 1 0]] getBBox]] x y
+set net $core_net
+foreach stage {0 1} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "clkcfg_bypass_$stage"]
+    set output [odb::dbNet_create $block "clkcfg_bypass_net_$stage"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
 }
-set leaf_net [[[lindex $nearest 0] findITerm Y] getNet]
-foreach entry $::sdu_divider_clocks {
-    [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] connect $leaf_net
-}
-utl::info FLW 934 "Clock: divider on leaf net [$leaf_net getName]."
+[[$block findInst [lindex $::sdu_divider_clocks 1 0]] findITerm [lindex $::sdu_divider_clocks 1 1]] connect $net
+utl::info FLW 934 "Clock: divider on the root net [$core_net getName], bypass input behind two buffers."
 
 # The tree as built, for the clock check ahead of timing repair
 write_db $::env(RESULTS_DIR)/4_1_tree.odb

@@ -187,3 +187,37 @@ The clk_cfg insertion and the AXI4-Lite READY paths point the same way: a
 registered READY and the AXI4-Lite slave's clk_cfg registers nearer the
 clock pins would remove both misses, and that is an architecture change
 that goes through review first.
+
+Run cts-4: upright floorplan, clk_cfg registers beside the mux
+---------------------------------------------------------------
+
+Run place-2 (commit fe23221, RTL b8fa481 with the registered READY) stood
+the fakeram_256x128 and fakeregfile_128x64 upright and set the 265 flops
+and clock gates of the AXI4-Lite slave and the register map out beside the
+clock mux.
+Pin access, run alone on its placed database, completed on every macro
+(``DRT-0166 Complete pin access``, no DRT-0073).
+
+The tree of run cts-4 still hung the divider on the leaf net nearest to it,
+as the flow had done since run cts-1.
+Timing on the tree before repair, one corner loaded, showed what that costs:
+
+.. code-block:: text
+
+   u_clock.u_mux.u_core_or/Y            57.8
+   clkbuf_leaf_120_net1493_regs/Y      248.4
+   u_clock.u_divider.divider_q/CLK     253.8
+   u_clock.u_divider.u_cfg_mux/Y       330.5
+   u_model.u_axi.s_axi_rdata[26]/CLK   429.2
+   slack (VIOLATED)                   -176.2   (hold, func_a, FF)
+
+clk_cfg thus arrived a whole clk_core insertion late, 430 ps at FF, and
+every path from clk_core into the slave's registers missed hold.
+Repair after the tree, with both corners loaded, inserted 9,838 hold
+buffers and still left -94.8 ps of hold and -175.0 ps of setup.
+
+The plan always had the divider clocked ahead of the trunk.
+From run cts-5 on, the divider register and the AO22's bypass input take
+the root net, the bypass input through two buffers that stand in for the
+divider's clock-to-output, and the project's clock check counts the
+divider as part of the clock rather than as a sink.

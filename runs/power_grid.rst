@@ -44,3 +44,30 @@ denser M5 and M6 straps or wider rails near the macros before sign-off.
      - 42.4 mV (6.7%)
      - 9.1 mV (1.4%)
      - 0
+
+Denser straps on the upright floorplan
+--------------------------------------
+
+The next floorplan (run place-2, commit fe23221) doubled the M5 and M6
+straps to a 5.4 um pitch, since most of the drop was along the 18 nm rails.
+On its placed database, with placement parasitics and the same settings,
+the tool's own power (28 mW) gave a worst drop of 14.8 mV (2.35%).
+That power leaves out the 2 to 3 mW that the specification gives each
+macro, so a second estimate set each macro's power to its figure with
+``set_pdnsim_inst_power`` (77 mW in all):
+
+.. code-block:: text
+
+   Worstcase voltage: 5.80e-01 V
+   Worstcase IR drop: 5.04e-02 V
+   Percentage drop  : 8.01 %
+
+The worst points are all in the north-east of the FFT: the turned 32x46 of
+lane 0 at 8.0%, the turned 64x64 beside it at 4.2% and the upright 128x64
+at 3.0 to 3.4%, while the same macros of lane 1 on the south edge drop 2.0
+to 2.5%.
+The M8 pairs stood 21.6 um apart from y = 4 um, so the last VDD strap lay
+at y = 68.8 um, 19 um below the north edge, and the north macros were fed
+along M7 from it.
+M8 and M9 carry only the supply, so run place-3 doubles both (M8 pairs
+every 10.8 um, M9 pairs every 21.6 um).

@@ -7,6 +7,10 @@ set limits {clk_core {350 80} clk_cfg {420 80}}
 set sources {func_a clk_a func_b clk_b}
 set lib_corners {slow SS fast FF}
 
+# The divider register generates clk_cfg and is clocked from clk_core's root
+# net, ahead of the trunk, so it belongs to the clock and is no sink.
+set clock_sources {^u_clock\.u_divider\.divider_q}
+
 # Largest number of sinks that one net may drive before we call the tree unbuilt
 set max_sink_fanout 100
 
@@ -124,6 +128,9 @@ proc measure {} {
         set sinks {}
         foreach pin [all_registers -clock $clock -clock_pins] {
             set pin [get_pins $pin]
+            if {[regexp $::clock_sources [get_full_name $pin]]} {
+                continue
+            }
             set clocks [get_name [get_property $pin clocks]]
             if {$clocks == $clock} {
                 lappend sinks $pin
