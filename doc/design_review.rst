@@ -10,7 +10,8 @@ A second reading of the plan later added four cases (C1 to C4), which were
 settled in the specification before the clocking and model units were
 written.
 The first clock tree and global route runs then showed three more faults of
-the plan (F1 to F3), which are still open and wait for the next floorplan.
+the plan (F1 to F3), which the second floorplan and a registered AXI4-Lite
+READY fixed.
 
 .. list-table::
    :header-rows: 1
@@ -129,29 +130,36 @@ the plan (F1 to F3), which are still open and wait for the next floorplan.
        each shift exit)
    * - F1
      - The turned fakeram_256x128 and fakeregfile_128x64 macros have no pin
-       access: pin 0 lies 24 nm from the end of an M4 supply stripe, and
-       turned, its M4 stub would cross M4's direction, so the router stops
-       with DRT-0073 on every such macro.
+       access: their M4 obstruction reaches the pin edge, pin 0 lies 24 nm
+       from the end of an M4 supply stripe, and turned, its M4 stub would
+       cross M4's direction, so the router stops with DRT-0073 on every such
+       macro.
      - high
-     - Open. Stand the two masters upright in a core at least about 92 um
-       tall, or route to a run-time LEF variant with pin 0 clear of the
-       stripe.
-     - global route run grt-1 (runs/clock_tree.rst)
+     - Fixed. Both masters stand upright, the four fakeram_256x128 as
+       walls across the 86 um core in bank order, the fakeregfile_128x64 at
+       their lane's edge. Every macro is moved by under one track pitch so
+       that its pins' centres lie on the M4 and M5 tracks.
+     - pin access on run place-2 (no DRT-0073), detailed route of run
+       route-1 (runs/clock_tree.rst, runs/routing.rst)
    * - F2
      - clk_cfg's registers sit at the west end beside the AXI4-Lite pins,
        270 um from the clock pins, so the divider and the gated local tree
        come on top of clk_core's arrival there: 690 ps of insertion at SS
        against 420 ps.
      - high
-     - Open. Place the slave's clk_cfg registers near the clock pins, which
-       a registered AXI4-Lite interface allows.
-     - clock tree run cts-3 (runs/clock_tree.rst)
+     - Fixed. The slave's and the register map's flops and clock gates are
+       set out beside the clock mux and held there through global
+       placement, and the divider takes clk_core from the root net, ahead
+       of the trunk, as the plan had it.
+     - clock check on runs cts-5 and route-1 (runs/clock_tree.rst)
    * - F3
      - AWREADY, WREADY and ARREADY depend on their VALID inputs within the
        cycle, and the 800 ps budgets on both sides of a 1,778 ps clk_cfg
        period leave about 150 ps inside the block, less the derates: -35 ps
        at SS after the tree.
      - medium
-     - Open. Register the READY outputs (AXI4-Lite allows READY before
-       VALID), with a one-entry holding register for the address and data.
-     - clock tree run cts-3 (runs/clock_tree.rst)
+     - Fixed. READY is a register that rises for one cycle after the VALIDs
+       are seen with the slave free. The master holds VALID and the payload
+       until the handshake, so no holding register is needed.
+     - bench runs ``axi``, ``reset_axi`` and ``reset_core``; setup at the
+       READY ports in the sign-off run

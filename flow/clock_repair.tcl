@@ -35,6 +35,62 @@ proc sdu_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# tree buffers at their loads
+# The tree builder places each branch buffer where its H-tree puts the
+# branch point, and the reorder macros stand across the strip at 302 to
+# 393 um, where the east half's branch points fall. Legalized to a macro's
+# far side, a level-5 buffer stood at x = 395 um with all its 22 leaf
+# buffers at 262 to 293 um (231 ps on one net at FF), and the east half
+# zig-zagged across the macros. Each tree buffer whose loads' centre lies
+# more than 5 um away moves there, lowest level first, before the tree is
+# legalized and timed, which keeps each branch on the side of its loads.
+set depths {}
+set queue [list [list $core_net 0]]
+while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output != "NULL" && ![dict exists $depths [$inst getName]]} {
+                dict set depths [$inst getName] $depth
+                lappend queue [list $output [expr {$depth + 1}]]
+            }
+        }
+    }
+}
+set moved 0
+set order [lsort -integer -decreasing -stride 2 -index 1 $depths]
+foreach {name depth} $order {
+    set inst [$block findInst $name]
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [sdu_centre [[$iterm getInst] getBBox]]
+        }
+    }
+    if {![llength $loads]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign $load x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    lassign [sdu_centre [$inst getBBox]] bx by
+    if {abs($bx - $x) + abs($by - $y) > [sdu_um 5.0]} {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        incr moved
+    }
+}
+detailed_placement
+utl::info FLW 935 "Clock: $moved of [dict size $depths] tree buffers moved to their loads."
+
 # macro clock pins
 # Each macro gets a buffer beside its clock pins, driven by the net that
 # drives the nearest leaf buffer, so that its clock arrives with the

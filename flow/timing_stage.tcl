@@ -17,7 +17,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # global route
-# Pin access is skipped as in the flow (see route.tcl).
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -allow_congestion
 if {[info exists ::env(SDU_SPEF)] && $::env(SDU_SPEF) != ""} {
