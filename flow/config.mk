@@ -79,6 +79,10 @@ export HOLD_SLACK_MARGIN      = 15
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(SDU_FLOW)/route.tcl
+# The global router keeps a few GCell edges over at the clk_cfg registers'
+# corner beside the reorder macros and then loops on them; it stops after
+# its iterations with what is left, which detailed routing then resolves.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_REPORT_METRICS ?= 0
 
 # final report

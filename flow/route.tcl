@@ -4,3 +4,42 @@
 # Clock nets between the root and the leaf buffers run on M6 and M7 under
 # the trunk rule; the leaf nets route with the signals.
 set_routing_layers -clock M6-M7
+
+# M6 capacity
+# Signals cross the reorder macros on M5 to M7 only, and M6 also carries
+# supply straps every 5.4 um. With the platform's 25% derate on top, the
+# east-west traffic overflowed M6 at the macros' north end (560 GCell edges
+# over, run grt-3) and the router did not converge, so M6 keeps 10%.
+set_global_routing_layer_adjustment M6 0.10
+
+# trunk rule on the main tree only
+# The clock gates' own small trees took the trunk rule too, and at the
+# clk_cfg registers beside the reorder macros the router kept a few GCell
+# edges over and dropped their rules one net a round without converging.
+# Only nets between clk_core's root and its leaf buffers keep the rule.
+set block [ord::get_db_block]
+set core_net [[[$block findInst u_clock.u_mux.u_core_or] findITerm Y] getNet]
+set trunk {}
+set queue [list $core_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    dict set trunk [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output != "NULL" && ![dict exists $trunk [$output getName]]} {
+                lappend queue $output
+            }
+        }
+    }
+}
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] != "NULL" && ![dict exists $trunk [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 941 "Trunk rule taken off $cleared clock nets outside clk_core's tree."
+
