@@ -11,7 +11,8 @@ settled in the specification before the clocking and model units were
 written.
 The first clock tree and global route runs then showed three more faults of
 the plan (F1 to F3), which the second floorplan and a registered AXI4-Lite
-READY fixed.
+READY fixed, and detailed routing on that floorplan showed a fourth (F4),
+which is still open.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,13 @@ READY fixed.
        until the handshake, so no holding register is needed.
      - bench runs ``axi``, ``reset_axi`` and ``reset_core``; setup at the
        READY ports in the sign-off run
+   * - F4
+     - Turned, the fakeregfile_64x64 and fakeregfile_32x46 put their M4
+       pins 96 nm apart along a horizontal edge, and each pin's M4 access
+       stub ends within its neighbour's end-of-line keep-out: 4,157 of the
+       5,398 detailed-routing markers after iteration 5 lie there.
+     - high
+     - Open. Stand these masters upright too (28 and 16.8 um tall), which
+       needs a new floorplan.
+     - detailed route run route-1 (runs/routing.rst)
+

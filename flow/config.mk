@@ -79,6 +79,11 @@ export HOLD_SLACK_MARGIN      = 15
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(SDU_FLOW)/route.tcl
+# The turned 64x64 and 32x46 regfiles' pins, 96 nm apart on M4, leave about
+# 4,000 M4 end-of-line markers that later iterations hardly reduce (5,993,
+# 5,609 and 5,398 after iterations 3 to 5 of run route-1), so detailed
+# routing stops after iteration 6 and the markers stand open.
+export DETAILED_ROUTE_END_ITERATION = 6
 # The global router keeps a few GCell edges over at the clk_cfg registers'
 # corner beside the reorder macros and then loops on them; it stops after
 # its iterations with what is left, which detailed routing then resolves.

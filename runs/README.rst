@@ -130,3 +130,83 @@ The records beside this table give the cause and the fix.
      -
      - worst drop 6.7% (1 um macro halo)
      - power_grid.rst
+   * - place-2
+     - b8fa481
+     - detailed placement, upright floorplan (fe23221)
+     - -115.7 (clk_status[3] only)
+     - -115.7
+     - not run
+     - none (pin access complete on all 24 macros)
+     - not run
+     - 22,951 um\ :sup:`2` with macros, 51.8%
+     - clock_tree.rst
+   * - ir-3
+     - b8fa481, grid of fe23221
+     - static drop estimate on place-2, macros at their specified power
+     -
+     -
+     -
+     -
+     -
+     - worst drop 8.0% (north 32x46)
+     - power_grid.rst
+   * - cts-4
+     - b8fa481
+     - clock tree with the divider on a leaf net
+     - -175.0 (two corners)
+     - -2,485
+     - -176.2 at FF before repair; 9,838 hold buffers
+     -
+     -
+     - clk_cfg 430 ps at FF
+     - clock_tree.rst
+   * - place-3
+     - b8fa481
+     - detailed placement, M8 and M9 twice as dense (bb92dce)
+     - -115.7 (clk_status[3] only)
+     - -115.7
+     - not run
+     - none
+     - not run
+     - 22,951 um\ :sup:`2` with macros, 51.8%; worst drop 1.83% (estimate)
+     - power_grid.rst
+   * - cts-5
+     - b8fa481
+     - clock tree with the divider on the root net, stopped in repair
+     - not read
+     -
+     - -129 in repair, 8,600 hold buffers and rising
+     -
+     -
+     - a level-5 buffer 100 um from its leaves (231 ps at FF)
+     - clock_tree.rst
+   * - cts-6
+     - b8fa481
+     - clock tree, branch buffers at their loads (db8800d), repair
+     - -98.8 (two corners)
+     - -107.8
+     - -1.5 (two corners); 7,516 hold buffers
+     -
+     -
+     - clk_core 533.4 / 246.1 ps, clk_cfg 431.8 ps at SS (placement estimate)
+     - clock_tree.rst
+   * - grt-3 to grt-5
+     - b8fa481
+     - global route, stopped: overflow did not converge
+     -
+     -
+     -
+     - 560 on M6 after two iterations
+     -
+     -
+     - routing.rst
+   * - grt-6
+     - b8fa481
+     - global route and repair (1decd0c)
+     - +0.8
+     - 0.0
+     - +29.1 at SS, +6.1 at FF; shift +29.1 / +6.1
+     - 0 (525,240 um)
+     - not reached
+     - 482 hold buffers in repair
+     - routing.rst

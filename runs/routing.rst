@@ -1,0 +1,134 @@
+Global and detailed routing on the upright floorplan
+====================================================
+
+Runs grt-3 to grt-6 routed the tree of run cts-6 (RTL b8fa481), and run
+route-1 took grt-6 through detailed routing.
+
+Global route that did not converge (grt-3 to grt-5)
+---------------------------------------------------
+
+The first global route on this floorplan ran the router's 30 extra
+iterations, dropped the non-default rule of one clock net, and began again:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 29/30
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net:
+       clknet_0_u_model.u_regs.u_delay_int.gen_byte\[1\].byte_clk
+   [INFO GRT-0102] Start extra iteration 1/30
+
+A scratch route with two iterations showed where and on which layer:
+
+.. code-block:: text
+
+   M6   761792   88879   11.67%   6 / 1 / 560
+   M7   813288   17164    2.11%   1 / 2 /  27
+   bbox = (290.7000, 77.5200) - (291.2700, 78.0900)
+
+The reorder macros block M1 to M4 across the whole strip, so every
+east-west signal crosses them on M5 to M7, and M6 also carries the supply
+straps every 5.4 um.
+With the platform's 25% derate on top, M6 ran out at the macros' north
+end, beside the clk_cfg registers, whose clock gates' small trees carried
+the double-width trunk rule as well.
+Run grt-3 was stopped.
+Run grt-4 derated M6 by 10% only, which gave no overflow in a scratch route
+but still looped in the flow, and run grt-5 let the router stop after its
+iterations, which it did not do while it still had rules to drop.
+Both were stopped.
+
+Global route grt-6
+------------------
+
+From commit 1decd0c, the trunk rule stays only on the nets of clk_core's
+tree (taken off 76 gated and clk_cfg nets), M6 is derated 10%, and the
+router stops after its iterations.
+
+.. code-block:: text
+
+   [INFO FLW-0941] Trunk rule taken off 76 clock nets outside clk_core's tree.
+   M6   988781   78329    7.92%   0 / 0 / 0
+   Total 5659901  717142  12.67%  0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 525240 um
+   [INFO RSZ-0032] Inserted 482 hold buffers.
+
+Timing on 5_1_grt.odb, one corner a session, SDC as sign-off reads it
+(``make timing-grt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func_a
+     - slow
+     - +0.8
+     - +29.1
+   * - func_a
+     - fast
+     - +194.6
+     - +6.1
+   * - func_b
+     - slow
+     - +88.4
+     - +29.1
+   * - func_b
+     - fast
+     - +282.3
+     - +6.1
+   * - shift
+     - slow
+     - +73.5
+     - +29.1
+   * - shift
+     - fast
+     - +129.8
+     - +6.1
+
+No TNS in any mode or corner.
+At SS, nine pins on two nets break the 320 ps slew limit, worst 378.1 ps
+(the net of ``u_model.u_step.active_phase[23]`` and one other), and a
+third net is 4 ps over.
+The flow's repair, with both corners loaded, did not see them.
+
+Detailed route route-1, stopped after iteration 5
+-------------------------------------------------
+
+Detailed routing of grt-6 (eight threads) went from 25,402 markers after
+iteration 0 to 9,220, 8,249, 5,993, 5,609 and 5,398 after iterations 1 to 5,
+45 minutes in, and the later iterations changed little:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     M4     V4     M5     M6     M7
+   EOL                  0      2      1    835      0      0      0      0
+   Metal Spacing        1      0      8    841      0      5      7      3
+   Rect Only            0      0      0    330      0    969     61      0
+   eolKeepOut           0      6      4   2511      0      0      0      0
+
+The report of iteration 5 puts 4,157 of the 5,398 markers on M4 between
+x = 220 and 280 um, where the turned fakeregfile_64x64 and
+fakeregfile_32x46 lie, for example a row of end-of-line markers between
+neighbouring pins of the lane 0 64x64 along y = 69.26 um:
+
+.. code-block:: text
+
+   violation type: Lef58SpacingEndOfLine
+       srcs: net:net1246 net:net1247
+       bbox = (233.5930, 69.2640) - (233.6050, 69.2880) on Layer M4
+
+Turned, these masters put their M4 pins 96 nm apart along a horizontal
+edge, and each pin's M4 access stub ends within the end-of-line keep-out of
+its neighbour's.
+Pin access itself completes on them, which is why the first trial of the
+upright floorplan did not show it.
+The same cause as design review F1 thus reaches the two masters that were
+left turned.
+The fix is to stand them upright as well, which the 86 um core allows
+(28 and 16.8 um tall), and that needs a new floorplan.
+Run route-1 was stopped. Detailed routing now ends after iteration 6
+(``DETAILED_ROUTE_END_ITERATION`` in flow/config.mk), so that the pass
+reaches a GDS and the sign-off with these markers listed.

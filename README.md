@@ -12,68 +12,58 @@ of about 66,000 placed cells and 24 SRAM macros.
 
 ![Placed design](runs/sdu_placed.png)
 
-The picture is the placed design (commit fda4aea, run place-w8): delay banks
-along the south-west, the FFT's regfiles in two rows on each long edge, the
-reorder buffer's macros to the east, and the standard cells coloured by unit.
+The picture is the placed design of run place-3 (commit bb92dce): delay banks
+along the south-west, the FFT's regfiles upright and turned along both long
+edges, the four reorder macros standing across the strip, and the standard
+cells coloured by unit.
 
 **The design is not signed off.** The figures below come from the commit
 named in each row; the runs are recorded in [runs/](runs/README.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit b8fa481 (registered AXI4-Lite READY, design review
+F3). The outline is fixed from the measured area of run place-3: 8,889 um2 of
+standard cells, scan flops and taps and 14,062 um2 of macros fill 51.8% of a
+core of 515.862 x 85.86 um (44,292 um2), inside a die of 520.182 x 90.18 um
+(46,910 um2). At exactly 52% the core would be 44,137 um2, 0.4% smaller.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame cadence (`bench_frame_cycles`) | 1,024 cycles | 1,024 | bench workload in CI, 3bccdf3 |
-| Shortest clk_core phase (`bench_clk_min_phase_ps`) | at least 444 ps | 444 ps | bench clock_switch in CI, 3bccdf3 |
-| Clock switch (`bench_clk_switch_cycles`) | at most 7 slow cycles | 4.53 | bench clock_switch in CI, 3bccdf3 |
-| Coverage, lines and branches | 90% | 99.66%, 99.53% | sign-off coverage in CI, 3bccdf3 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants in CI, 3bccdf3 |
-| Setup at SS, func_a, placed | slack -44 ps or better before the tree | register paths +15.4 ps; the clk_core observation port -115.7 ps (pre-tree artifact) | place-w8, 2b11017 |
-| Setup at SS, func_b, placed | | register paths +103.1 ps | place-w8, 2b11017 |
-| Utilization before the tree | 52% | 51.6% | place-w8, 2b11017 |
-| SLVT share | at most 25% | 5.9% | place-w8, 2b11017 |
-| Scan chains | 4, at most 3,000 flops | 4 of 2,097 to 2,098 (stitched on the placed database) | scan stitch, f9b407d |
-| Cells | about 50,000 planned | 63,994 at synthesis (FFT_WIDTH 8) | synth-w8 |
-| Setup at SS, func_a, after the tree | slack 0 | -40.0 ps at the AXI4-Lite READY ports; every register path met (global-route parasitics) | grt-2, 2b11017 |
-| Hold at FF, func_a and func_b | slack 0 | -64.1 ps (one scan hop from clk_core to clk_cfg) | grt-2, 2b11017 |
-| Global-route overflow | none | none, 517,558 um | grt-2, 2b11017 |
-| Insertion delay at SS, clk_core / clk_cfg | at most 350 / 420 ps | 352.7 / 635.8 ps (global-route parasitics) | grt-2, 2b11017 |
-| Clock skew at SS, clk_core | at most 80 ps | 70.0 ps (global-route parasitics) | grt-2, 2b11017 |
-| Static drop per rail | at most 2.5% | 6.7% (OpenROAD estimate, default activity) | grid with 1 um macro halo on grt-2, f44fd59 |
-
-Not reached yet: detailed routing, GDS, DRC and LVS, and the full sign-off
-run; the RTL is not frozen, because the AXI4-Lite READY outputs are to be
-registered.
+| Frame cadence (`bench_frame_cycles`) | 1,024 cycles | 1,024 | sign-off bench, 450bd1d |
+| Shortest clk_core phase (`bench_clk_min_phase_ps`) | at least 444 ps | 444 ps | sign-off bench, 450bd1d |
+| Clock switch (`bench_clk_switch_cycles`) | at most 7 slow cycles | 4.53 | sign-off bench, 450bd1d |
+| Coverage, lines and branches | 90% | 99.66%, 99.53% | sign-off coverage, 450bd1d |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, 450bd1d |
+| Utilization before the tree | 52% | 51.8% | place-3, bb92dce |
+| SLVT share | at most 25% | 4.6% placed | place-2, fe23221 |
+| Scan chains | 4, at most 3,000 flops | 2,099, 2,098, 2,098, 2,098; shift simulation passes on the scan-inserted netlist | cts-6, db8800d |
+| Cells | about 50,000 planned | 64,410 placed (RTL b8fa481) | place-3 |
+| Setup at SS, func_a, global route | slack 0 | +0.8 ps | grt-6, 1decd0c |
+| Hold at FF, every mode, global route | slack 0 | +6.1 ps | grt-6, 1decd0c |
+| Hold at SS in shift, global route | slack 0 | +29.1 ps | grt-6, 1decd0c |
+| Global-route overflow | none | none, 525,240 um | grt-6, 1decd0c |
+| Insertion delay at SS, clk_core / clk_cfg | at most 350 / 420 ps | 533.4 / 431.8 ps (placement estimate of the tree) | cts-6, db8800d |
+| Clock skew at SS, clk_core | at most 80 ps | 246.1 ps (placement estimate of the tree) | cts-6, db8800d |
+| Static drop per rail | at most 2.5% | 1.83% (OpenROAD estimate, macros at their specified power) | place-3, bb92dce |
 
 ## Status
 
 Closed: the specification and interface (doc/), the reference model and
 the self-checking bench with nine runs, the whole RTL at full size, the
-constraints for func_a, func_b and shift, and the flow through placement
-on the designed floorplan. The sign-off's lock, design, bench, coverage and
-mutants checks pass, and so does its early run on the placed database
-(lock, taps, sdc, constrained, exceptions in every mode and corner). The
-scan chains are stitched by location on the placed database and a shift
-simulation of the stitched netlist passes through all four.
+constraints for func_a, func_b and shift, and the flow through global route
+on the second floorplan, with every setup and hold path met at global route
+in all three modes at both corners.
 
-Open, and the next work:
+Open:
 
-- The first global route stops in pin access on every turned
-  fakeram_256x128 and fakeregfile_128x64, so the floorplan has to stand
-  those masters upright or route to a LEF variant (design review F1).
-- clk_cfg's insertion is 636 ps against 420 ps, because its registers sit at
-  the west end, 270 um from the clock pins (F2), and clk_core's is 2.7 ps
-  over its cap. Hold in shift misses by up to 254 ps at the reset
-  synchronizers and the clk_cfg flops' scan enables, which the flow's repair
-  has not yet been given.
-- The combinational AXI4-Lite READY outputs miss their budget by 40 ps after
-  the tree (F3); a registered READY is the planned fix, so the RTL is not
-  frozen yet.
-- The supply grid's first estimate of the static drop is 6.7% against
-  2.5%, worst in the rows beside the macros (runs/power_grid.rst).
-- The worst placed endpoint before the tree is the clk_core observation
-  output `clk_status[3]`, a clock-as-data port that runs through the
-  unbuffered clock net until the tree exists; after the tree it meets.
+- Detailed routing, the GDS and the full sign-off run are in progress.
+- The clock tree misses its insertion and skew caps on the placement
+  estimate: the H-tree's east half branches where the reorder macros stand,
+  and its buffers end up on the macros' far side.
 
 ## Using the repository
 
@@ -84,9 +74,16 @@ bench, coverage, mutants), the flow through placement with the constraint and
 placed-design checks, the SLVT share, and the sign-off's early run on the
 placed database. It ends with a line `ci: N passed, N failed`.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
-`gds`, `picture`, `test` (function checks only), `cases`.
-Results land in `build/`, which is not part of the repository.
+`make signoff` builds the design from the checkout to GDS, runs the whole
+sign-off command, then the project's own checks on the final database (the
+four-state check, SLVT share, clock insertion and skew on the final SPEF,
+scan chain tracing and the scan shift simulation). The design is one flat
+level, so flat timing across a hierarchy does not apply.
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
+`final`, `gds`, `timing-grt`, `picture`, `picture-routed`, `test` (function
+checks only), `cases`. Results land in `build/`, which is not part of the
+repository.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its slang front
@@ -102,7 +99,7 @@ end, Verilator 5, Icarus Verilog 13, KLayout, and Python 3 with NumPy.
 | model/ | bit-exact reference model and the generator of the bench cases |
 | tb/, tests/ | the self-checking bench, its cases, the four-state check and the scan shift check |
 | constraints/ | SDC for func_a, func_b and shift |
-| flow/ | ORFS settings and the Tcl for floorplan, power grid, scan, clock tree and checks |
+| flow/ | ORFS settings and the Tcl for floorplan, power grid, scan, clock tree, routing and checks |
 | scripts/ | project checks that the sign-off does not make, and the CI script |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs, their records and the layout pictures |
