@@ -7,6 +7,11 @@ synth = "build/flow/results/asap7/sdu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/sdu/base/6_final.odb"
 gds = "build/flow/results/asap7/sdu/base/6_final.gds"
 
+# outline fixed at RTL freeze: core 515.862 x 85.86 um, 52% utilization of the placed design
+[[goal]]
+figure = "core_area_um2"
+max = 44300.0
+
 # modes
 [[mode]]
 name = "func_a"
