@@ -60,10 +60,22 @@ in all three modes at both corners.
 
 Open:
 
-- Detailed routing, the GDS and the full sign-off run are in progress.
+- Detailed routing stops after iteration 6 with about 5,000 markers, most
+  of them M4 end-of-line markers between the pins of the turned
+  fakeregfile_64x64 and fakeregfile_32x46 (design review F4). Those masters
+  have to stand upright as well, which needs a third floorplan.
 - The clock tree misses its insertion and skew caps on the placement
   estimate: the H-tree's east half branches where the reorder macros stand,
-  and its buffers end up on the macros' far side.
+  and its buffers end up on the macros' far side. A hand-built trunk with
+  taps on both sides of the reorder macros is the next step.
+- Nine pins on two nets exceed the 320 ps slew limit at SS after global
+  route.
+- The GDS and the full sign-off run follow the detailed route (see
+  runs/README.rst for what has run).
+
+CI: `make ci` on a clean clone with an empty HOME passed at commit bb4ec60
+(6 passed, 0 failed, 39.5 minutes, while another flow ran beside it); its
+placed database measured 51.8% utilization and 4.8% SLVT over 64,410 cells.
 
 ## Using the repository
 
