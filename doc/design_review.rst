@@ -140,19 +140,21 @@ which is still open.
        walls across the 86 um core in bank order, the fakeregfile_128x64 at
        their lane's edge. Every macro is moved by under one track pitch so
        that its pins' centres lie on the M4 and M5 tracks.
-     - pin access on run place-2 (no DRT-0073), detailed route of run
-       route-1 (runs/clock_tree.rst, runs/routing.rst)
+     - pin access on run place-2 (no DRT-0073), detailed route of runs
+       route-1 and route-2 (runs/clock_tree.rst, runs/routing.rst)
    * - F2
      - clk_cfg's registers sit at the west end beside the AXI4-Lite pins,
        270 um from the clock pins, so the divider and the gated local tree
        come on top of clk_core's arrival there: 690 ps of insertion at SS
        against 420 ps.
      - high
-     - Fixed. The slave's and the register map's flops and clock gates are
-       set out beside the clock mux and held there through global
+     - Partly fixed. The slave's and the register map's flops and clock
+       gates are set out beside the clock mux and held there through global
        placement, and the divider takes clk_core from the root net, ahead
-       of the trunk, as the plan had it.
-     - clock check on runs cts-5 and route-1 (runs/clock_tree.rst)
+       of the trunk, as the plan had it. clk_cfg now measures 435.6 ps at
+       SS on the final SPEF, still 15.6 ps over, because clk_core's tree
+       above the divider is itself over its cap.
+     - clock check on the final SPEF of run route-2 (runs/routing.rst)
    * - F3
      - AWREADY, WREADY and ARREADY depend on their VALID inputs within the
        cycle, and the 800 ps budgets on both sides of a 1,778 ps clk_cfg
@@ -163,7 +165,7 @@ which is still open.
        are seen with the slave free. The master holds VALID and the payload
        until the handshake, so no holding register is needed.
      - bench runs ``axi``, ``reset_axi`` and ``reset_core``; setup at the
-       READY ports in the sign-off run
+       READY ports met in sign-off run signoff-1
    * - F4
      - Turned, the fakeregfile_64x64 and fakeregfile_32x46 put their M4
        pins 96 nm apart along a horizontal edge, and each pin's M4 access

@@ -210,3 +210,33 @@ The records beside this table give the cause and the fix.
      - not reached
      - 482 hold buffers in repair
      - routing.rst
+   * - route-1
+     - b8fa481
+     - detailed route, stopped after iteration 5
+     -
+     -
+     -
+     -
+     - 5,398 router markers
+     -
+     - routing.rst
+   * - route-2
+     - b8fa481
+     - detailed route to iteration 6, fill, final report, GDS (c48d3c5)
+     - +2.6 (sign-off, every mode and corner)
+     - 0.0
+     - +2.0 (sign-off, every mode and corner)
+     - 0
+     - 5,223 router markers; 565 deck markers
+     - 9,577.5 um\ :sup:`2` of cells, 53.6% with macros; 416,228 um of wire
+     - routing.rst, signoff.rst
+   * - signoff-1
+     - b8fa481
+     - the whole sign-off on route-2 (bb4ec60)
+     - +2.6
+     - 0.0
+     - +2.0
+     -
+     - routing 4 of 19, drc 3 of 10, lvs 6 of 7
+     - 21 checks pass; rtl, routing, ir, drc, lvs, clocks, electrical and record fail
+     - signoff.rst

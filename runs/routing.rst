@@ -132,3 +132,95 @@ The fix is to stand them upright as well, which the 86 um core allows
 Run route-1 was stopped. Detailed routing now ends after iteration 6
 (``DETAILED_ROUTE_END_ITERATION`` in flow/config.mk), so that the pass
 reaches a GDS and the sign-off with these markers listed.
+
+Detailed route route-2 and the final database
+---------------------------------------------
+
+Run route-2 repeated route-1 on the same global route with eight threads and
+gave the same markers through iteration 5, then 5,223 after iteration 6,
+where it ends:
+
+.. code-block:: text
+
+   Viol/Layer          M3     M4     M5     M6     M7
+   EOL                  1    823      0      0      0
+   Metal Spacing        4    828      0      3      2
+   Min Area             0     28      0      0      0
+   Rect Only            0    219    804     33      0
+   Short                2      0      1      0      0
+   eolKeepOut           3   2472      0      0      0
+   Total wire length = 416228 um.
+   Total number of vias = 687310.
+
+Fill, the final report and the GDS followed (``make gds``).
+On the final database the project's own checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT share (scripts/vt_share.tcl)
+     - 4.3% of 73,274 logic cells, pass; utilization 53.6% after the tree and repair
+   * - Scan chains (scripts/scan_chains.tcl)
+     - four chains from scan_in to scan_out, no scan flop off a chain, pass
+   * - Clock insertion and skew, final SPEF (scripts/clock_tree.sh)
+     - fail at SS, pass at FF (table below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock
+     - Insertion (ps)
+     - Skew (ps)
+     - Verdict
+   * - func_a
+     - slow
+     - clk_core
+     - 398.4 (cap 350)
+     - 117.7 (cap 80)
+     - miss
+   * - func_a
+     - slow
+     - clk_cfg
+     - 435.6 (cap 420)
+     - 19.0
+     - miss
+   * - func_a
+     - fast
+     - clk_core
+     - 239.8
+     - 64.4
+     - pass
+   * - func_a
+     - fast
+     - clk_cfg
+     - 244.1
+     - 7.4
+     - pass
+   * - func_b
+     - slow
+     - clk_core
+     - 396.2
+     - 117.7
+     - miss
+   * - func_b
+     - slow
+     - clk_cfg
+     - 433.4
+     - 19.0
+     - miss
+   * - func_b
+     - fast
+     - clk_core
+     - 238.4
+     - 64.4
+     - pass
+   * - func_b
+     - fast
+     - clk_cfg
+     - 242.8
+     - 7.4
+     - pass

@@ -10,15 +10,19 @@ every 1,024 cycles. It runs at 1.125 GHz (func_a) or 1.024 GHz (func_b) from a
 glitch-free clock mux, with scan shift at 100 MHz, and is one flat ASAP7 block
 of about 66,000 placed cells and 24 SRAM macros.
 
-![Placed design](runs/sdu_placed.png)
+![Routed design](runs/sdu_routed.png)
 
-The picture is the placed design of run place-3 (commit bb92dce): delay banks
-along the south-west, the FFT's regfiles upright and turned along both long
-edges, the four reorder macros standing across the strip, and the standard
-cells coloured by unit.
+The picture is the routed design of run route-2 (RTL b8fa481, flow c48d3c5):
+delay banks along the south-west, the FFT's regfiles upright and turned
+along both long edges, the four reorder macros standing across the strip,
+and the registers coloured by unit over the filled rows. The placed design
+of the same floorplan is in runs/sdu_placed.png.
 
-**The design is not signed off.** The figures below come from the commit
-named in each row; the runs are recorded in [runs/](runs/README.rst).
+**The design is not signed off.** The first whole sign-off run (signoff-1)
+passes 21 checks, among them setup and hold in every mode and corner, and
+fails eight; each miss stands in signoff/pending with its figure and cause.
+The figures below come from the run and commit named in each row; the runs
+are recorded in [runs/](runs/README.rst).
 
 ## RTL freeze
 
@@ -42,36 +46,46 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | SLVT share | at most 25% | 4.6% placed | place-2, fe23221 |
 | Scan chains | 4, at most 3,000 flops | 2,099, 2,098, 2,098, 2,098; shift simulation passes on the scan-inserted netlist | cts-6, db8800d |
 | Cells | about 50,000 planned | 64,410 placed (RTL b8fa481) | place-3 |
-| Setup at SS, func_a, global route | slack 0 | +0.8 ps | grt-6, 1decd0c |
-| Hold at FF, every mode, global route | slack 0 | +6.1 ps | grt-6, 1decd0c |
-| Hold at SS in shift, global route | slack 0 | +29.1 ps | grt-6, 1decd0c |
+| Setup, every mode, SS and FF, extracted | slack 0 | +2.6 ps worst | signoff-1 on route-2, bb4ec60 |
+| Hold, every mode, SS and FF, extracted | slack 0 | +2.0 ps worst | signoff-1 on route-2, bb4ec60 |
 | Global-route overflow | none | none, 525,240 um | grt-6, 1decd0c |
-| Insertion delay at SS, clk_core / clk_cfg | at most 350 / 420 ps | 533.4 / 431.8 ps (placement estimate of the tree) | cts-6, db8800d |
-| Clock skew at SS, clk_core | at most 80 ps | 246.1 ps (placement estimate of the tree) | cts-6, db8800d |
-| Static drop per rail | at most 2.5% | 1.83% (OpenROAD estimate, macros at their specified power) | place-3, bb92dce |
+| Detailed routing markers | none | 5,223 (F4) | route-2, c48d3c5 |
+| DRC (kit deck) and LVS | clean | 565 markers, 3 shorts | signoff-1, bb4ec60 |
+| Insertion delay at SS, clk_core / clk_cfg | at most 350 / 420 ps | 398.4 / 435.6 ps (final SPEF) | route-2, c48d3c5 |
+| Clock skew at SS, clk_core | at most 80 ps | 117.7 ps (final SPEF) | route-2, c48d3c5 |
+| Insertion and skew at FF | 350 / 420 / 80 ps | 239.8 / 244.1 / 64.4 ps | route-2, c48d3c5 |
+| Static drop per rail | at most 2.5% | VDD 5.1%, VSS 13.8%, both at a turned 32x46 (estimate: typical-only macro power) | signoff-1, bb4ec60 |
+| Power (workload) | | 209.0 mW (estimate: typical-only macro views) | signoff-1, bb4ec60 |
+| SLVT share, final | at most 25% | 4.3% | route-2, c48d3c5 |
+| Scan shift simulation, final netlist | every chain | pass, 4 chains | route-2, c48d3c5 |
 
 ## Status
 
 Closed: the specification and interface (doc/), the reference model and
 the self-checking bench with nine runs, the whole RTL at full size, the
-constraints for func_a, func_b and shift, and the flow through global route
-on the second floorplan, with every setup and hold path met at global route
-in all three modes at both corners.
+constraints for func_a, func_b and shift, and the flow to GDS on the second
+floorplan. In the sign-off run, setup and hold meet in every mode and
+corner, and the bench, coverage, mutants, gate-level simulation,
+equivalence, crossings, structure, placement, grid, macros, power, corners,
+parasitics, sdc, constrained and exceptions checks pass.
 
-Open:
+Open (signoff/pending has a row for each):
 
-- Detailed routing stops after iteration 6 with about 5,000 markers, most
-  of them M4 end-of-line markers between the pins of the turned
-  fakeregfile_64x64 and fakeregfile_32x46 (design review F4). Those masters
-  have to stand upright as well, which needs a third floorplan.
-- The clock tree misses its insertion and skew caps on the placement
-  estimate: the H-tree's east half branches where the reorder macros stand,
-  and its buffers end up on the macros' far side. A hand-built trunk with
-  taps on both sides of the reorder macros is the next step.
-- Nine pins on two nets exceed the 320 ps slew limit at SS after global
-  route.
-- The GDS and the full sign-off run follow the detailed route (see
-  runs/README.rst for what has run).
+- Detailed routing stops after iteration 6 with 5,223 markers, most of them
+  M4 end-of-line markers between the pins of the turned fakeregfile_64x64
+  and fakeregfile_32x46 (design review F4); the deck's DRC markers and the
+  three LVS shorts sit at the same unfinished wires. Those masters have to
+  stand upright as well, which needs a third floorplan.
+- The static drop misses at the turned 32x46 of each lane, which the same
+  change gives an M5 macro grid.
+- The clock tree misses its caps at SS: the H-tree's east half branches
+  where the reorder macros stand. A hand-built trunk with taps on both
+  sides of the reorder macros is the next step. The divider's clock pin
+  sees 117.5 ps of slew at TT.
+- 16 pins exceed the 320 ps slew limit at SS on the long AXI4-Lite nets.
+- The sign-off's rtl check finds 767 registers that differ or go unpaired
+  between the RTL and the final netlist, named as in unpacked register
+  arrays; equiv and gatesim pass, and the cause is not yet diagnosed.
 
 CI: `make ci` on a clean clone with an empty HOME passed at commit bb4ec60
 (6 passed, 0 failed, 39.5 minutes, while another flow ran beside it); its
