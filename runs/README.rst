@@ -6,6 +6,9 @@ Setup slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV, macros 10%) in
 func_a unless the row says otherwise; figures that involve the SRAM macros
 rest on their typical-only views and are estimates.
 The records beside this table give the cause and the fix.
+runs/signoff.csv holds the sign-off's main figures for its record check; it
+is written by ``signoff run signoff/sdu.toml --record`` (run signoff-2), not
+by hand.
 
 .. list-table::
    :header-rows: 1
@@ -239,4 +242,14 @@ The records beside this table give the cause and the fix.
      -
      - routing 4 of 19, drc 3 of 10, lvs 6 of 7
      - 21 checks pass; rtl, routing, ir, drc, lvs, clocks, electrical and record fail
+     - signoff.rst
+   * - signoff-2
+     - b8fa481
+     - the whole sign-off again with ``--record`` (6a444bd)
+     - +2.6
+     - 0.0
+     - +2.0
+     -
+     - as signoff-1
+     - the same 21 passes and 7 failures; wrote runs/signoff.csv
      - signoff.rst

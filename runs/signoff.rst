@@ -56,7 +56,8 @@ The misses, each with its cause, stand in signoff/pending:
        arrays that synthesis maps as memories, while equiv and gatesim pass
    * - record
      - runs/signoff.csv had no row
-     - the first whole run; run signoff-2 recorded it
+     - the first whole run; run signoff-2 (the same command with
+       ``--record``, on 6a444bd) gave the same verdicts and wrote the file
 
 The project's own checks on the same database: SLVT 4.3% (pass), four scan
 chains traced from scan_in to scan_out (pass), the scan shift simulation
