@@ -20,7 +20,9 @@ of the same floorplan is in runs/sdu_placed.png.
 
 **The design is not signed off.** The first whole sign-off run (signoff-1)
 passes 21 checks, among them setup and hold in every mode and corner, and
-fails eight; each miss stands in signoff/pending with its figure and cause.
+fails eight; the repeat that recorded runs/signoff.csv (signoff-2) fails the
+same seven design checks. Each miss stands in signoff/pending with its
+figure and cause.
 The figures below come from the run and commit named in each row; the runs
 are recorded in [runs/](runs/README.rst).
 
