@@ -88,7 +88,8 @@ $(RESULTS)/3_place.odb:
 	$(MAKE) place
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/config.mk flow/clock.tcl flow/clock_repair.tcl \
-		flow/scan_stitch.tcl constraints/func_a.sdc constraints/sdu_common.sdc
+		flow/clock_balance.tcl flow/scan_stitch.tcl flow/scan_leaf_order.tcl \
+		constraints/func_a.sdc constraints/sdu_common.sdc
 	$(ORFS) do-cts
 
 cts: $(RESULTS)/4_cts.odb
@@ -98,9 +99,10 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.tcl
 
 grt: $(RESULTS)/5_1_grt.odb
 
-# Detailed routing starts with flow/route_detail.tcl and ends with the ECO
-# of flow/eco.tcl, which repairs with the slow corner alone loaded.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl flow/eco.tcl
+# Detailed routing starts with flow/route_detail.tcl and the ECO of
+# flow/eco.tcl, which repairs with the slow corner alone loaded, and ends
+# with the marker check of flow/route_check.tcl.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl flow/eco.tcl flow/route_check.tcl
 	$(ORFS) do-5_2_route CORNERS=slow PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_detail.tcl
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -55,6 +55,10 @@ if {![file exists [file join $sdc_dir sdu_common.sdc]]} {
 }
 source [file join $sdc_dir sdu_common.sdc]
 
+# test ports, idle in this mode
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports scan_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in[*]}]
+
 # resets
 set resets [get_ports {rst_n s_axi_aresetn}]
 

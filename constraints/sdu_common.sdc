@@ -4,8 +4,16 @@
 set async_bound 888.889
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_a clk_b scan_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The test ports' drive is set by each mode, since in shift the test
+# controller's slower edges stand in place of a driving cell.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_a clk_b}]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![regexp {^scan_(en|in\[[0-9]+\])$} [get_full_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 set_load 5.0 [all_outputs]
 
 # derates

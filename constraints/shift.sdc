@@ -54,6 +54,19 @@ if {![file exists [file join $sdc_dir sdu_common.sdc]]} {
 }
 source [file join $sdc_dir sdu_common.sdc]
 
+# test controller
+# The tester's scan clock, scan enable and scan inputs reach the pins over
+# the chip's test routing with no buffer of ours. Each is modelled as the
+# controller's driver with that routing's capacitance at the pin: 150 fF
+# behind a BUFx8 on scan_clk and 40 fF behind a BUFx2 on scan_en and
+# scan_in, which gives edges of about 240 ps at the pins at SS (110 to
+# 120 ps at FF). The chip's test signals must be no slower. The clock input
+# buffer beside the pin restores the clock's edge ahead of the mux.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports scan_clk]
+set_load 150.0 [get_ports scan_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in[*]}]
+set_load 40.0 [get_ports {scan_en scan_in[*]}]
+
 # clk_sel[0] is free here and ignored while test_mode is high, but its
 # synchronizers still run in the clk_a and clk_b domains.
 set_max_delay -ignore_clock_latency $async_bound -from [get_ports {clk_sel[0]}]

@@ -212,6 +212,32 @@ foreach source {a b scan} {
 }
 utl::info FLW 933 "Clock: mux gates on their source ports, $removed source tree buffers removed."
 
+# scan clock input buffer
+# In shift the test controller's scan clock arrives with a 250 ps edge
+# (constraints/shift.sdc). A buffer beside the pin restores it, so that the
+# 45 um to the mux, the scan gate and the mux's scan_clk synchronizers see
+# a sharp edge.
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set scan_gate_clock [[$block findInst u_clock.u_mux.u_gate_scan.u_icg] findITerm CLK]
+if {[$scan_gate_clock getNet] != $scan_net} {
+    error "scan_clk does not drive the scan gate"
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_clk_input]
+set output [odb::dbNet_create $block scan_clk_input_net]
+$output setSigType CLOCK
+foreach iterm [$scan_net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+}
+[$buffer findITerm A] connect $scan_net
+[$buffer findITerm Y] connect $output
+lassign [sdu_centre [$scan_port getBBox]] pin_x pin_y
+set core [[$block getCoreArea] yMax]
+$buffer setLocation $pin_x [expr {min($pin_y, $core) - [[$buffer getMaster] getHeight]}]
+$buffer setPlacementStatus PLACED
+utl::info FLW 945 "Clock: scan_clk input buffer beside the pin."
+
 # clk_cfg divider
 # The divider register takes clk_core from the root net, ahead of the trunk,
 # so that clk_cfg's tree starts about as early as clk_core's and its
@@ -252,6 +278,139 @@ foreach stage {0 1} {
 }
 [[$block findInst [lindex $::sdu_divider_clocks 1 0]] findITerm [lindex $::sdu_divider_clocks 1 1]] connect $net
 utl::info FLW 934 "Clock: divider on the root net [$core_net getName], bypass input behind two buffers."
+
+# clk_cfg tree
+# The tree builder gave clk_cfg's 247 sinks, all in one box at the north
+# middle, six levels: three buffers to the model unit's clock gates, delay
+# buffers to match the gates, and a two-level tree under each gate, which
+# took 167 ps after the AO22 at SS (run route-5). The tree is rebuilt here
+# in two levels: one root buffer on the AO22 drives every clock gate and
+# one leaf buffer for each cluster of ungated registers. Each gate drives
+# its registers directly, or through leaf buffers where it has more than
+# one cluster.
+set cfg_cluster 16
+set cfg_net [[[$block findInst u_clock.u_divider.u_cfg_mux] findITerm Y] getNet]
+set tree_cells {}
+set gates {}
+set ungated {}
+set queue [list [list $cfg_net ""]]
+while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net gate
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {[string match INV* $master] && $output != "NULL"} {
+                error "inverter [$inst getName] drives [$output getName] in clk_cfg's tree"
+            }
+            lappend tree_cells $inst
+            if {$output != "NULL"} {
+                lappend queue [list $output $gate]
+            }
+        } elseif {[string match ICG* $master]} {
+            if {$gate != ""} {
+                error "clock gate [$inst getName] below clock gate $gate"
+            }
+            dict set gates [$inst getName] {}
+            lappend queue [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+        } elseif {$gate == ""} {
+            lappend ungated $iterm
+        } else {
+            dict lappend gates $gate $iterm
+        }
+    }
+}
+
+# Returns the centre of a list of iterms' instances
+proc sdu_load_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [sdu_centre [[$iterm getInst] getBBox]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Connects pins to a new net driven by a new buffer at their centre, and
+# returns the buffer's input iterm.
+proc sdu_clock_buffer {master name pins} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm Y] connect $output
+    lassign [sdu_load_centre $pins] x y
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
+# Splits pins into clusters of at most size by x, as even as the count allows
+proc sdu_clusters {pins size} {
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    set sorted [lsort -integer -index 0 [lmap iterm $pins {
+        list [lindex [sdu_centre [[$iterm getInst] getBBox]] 0] $iterm
+    }]]
+    set count [expr {([llength $sorted] + $size - 1) / $size}]
+    set per [expr {([llength $sorted] + $count - 1) / $count}]
+    set clusters {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $per} {
+        lappend clusters [lmap entry [lrange $sorted $first [expr {$first + $per - 1}]] {lindex $entry 1}]
+    }
+    return $clusters
+}
+
+set root_loads {}
+set leaves 0
+foreach cluster [sdu_clusters $ungated $cfg_cluster] {
+    lappend root_loads [sdu_clock_buffer BUFx8_ASAP7_75t_L clkcfg_leaf_$leaves $cluster]
+    incr leaves
+}
+dict for {name registers} $gates {
+    set gate [$block findInst $name]
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {[llength $registers] == 0} {
+        error "clock gate $name drives no register"
+    }
+    set clusters [sdu_clusters $registers $cfg_cluster]
+    if {[llength $clusters] > 1} {
+        foreach cluster $clusters {
+            [sdu_clock_buffer BUFx8_ASAP7_75t_L clkcfg_leaf_$leaves $cluster] connect $gated_net
+            incr leaves
+        }
+    } else {
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $gated_net
+        }
+    }
+    lappend root_loads [$gate findITerm CLK]
+}
+[sdu_clock_buffer BUFx16f_ASAP7_75t_L clkcfg_root $root_loads] connect $cfg_net
+
+# the tree builder's cells and nets
+foreach inst $tree_cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+utl::info FLW 944 "Clock: clk_cfg tree rebuilt, [llength $tree_cells] cells removed, [dict size $gates] clock gates and $leaves leaf buffers on one root buffer."
 
 # The tree as built, for the clock check ahead of timing repair
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
@@ -318,6 +477,14 @@ set_clock_uncertainty -hold 18.0 $macro_pins
 utl::info FLW 943 "Clock: hold uncertainty 18 ps at [llength $::sdu_macro_clocks] macro clock pins for repair."
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# scan chains by clock leaf
+# About two hops in five joined flops on different leaf buffers, and they
+# took 3,138 of route-5's 7,733 hold buffers, so each chain is reordered
+# under the built tree, its ends and clock runs kept.
+source [file join [file dirname [info script]] scan_leaf_order.tcl]
+scan_leaf_order
+estimate_parasitics -placement
 
 # mode and scan ports
 # buffer_ports passes over inputs under case analysis, and the stitch joined

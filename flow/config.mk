@@ -85,8 +85,9 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(SDU_FLOW)/route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# The ECO runs after detailed routing, in the router's session.
-export POST_DETAIL_ROUTE_TCL = $(SDU_FLOW)/eco.tcl
+# The ECO's repairs run ahead of detailed routing (PRE_DETAIL_ROUTE_TCL in
+# the Makefile), which then routes every net once.
+export POST_DETAIL_ROUTE_TCL = $(SDU_FLOW)/route_check.tcl
 export SKIP_REPORT_METRICS ?= 0
 
 # final report

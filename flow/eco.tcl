@@ -1,22 +1,19 @@
-# ECO on the routed design, after detailed routing and in the router's session
-# In a new session the router routes every net again: on sdu it ran pin
-# access for 14 minutes and track assignment on every wire, as in a full
-# route. In the session that routed the design it reroutes only the nets
-# that change, so the ECO runs here. The Makefile loads the slow corner
-# alone for this stage, since the two-corner repair after global route
-# passed 16 pins that broke the slew limit at SS.
+# ECO ahead of detailed routing, on the global route loaded from the database
+# The repairs of release 1.0 ran after detailed routing, in the router's
+# session, and routed the changed nets incrementally. Two builds from the
+# same commit repeated every marker count to the end of the main route and
+# then parted in that incremental route, so the final database could not be
+# rebuilt. The repairs have only ever read the global-route estimate, so
+# they run here instead, and detailed routing routes the whole design once.
+# The Makefile loads the slow corner alone for this stage, since the
+# two-corner repair after global route passed 16 pins that broke the slew
+# limit at SS.
 set block [ord::get_db_block]
-
-proc sdu_marker_count {block} {
-    set category [$block findMarkerCategory DRC]
-    if {$category == "NULL"} {
-        return 0
-    }
-    return [$category getMarkerCount]
+if {![grt::have_routes]} {
+    error "ECO: no global route in the database"
 }
 
 # before
-set markers_before [sdu_marker_count $block]
 set cells_before [llength [$block getInsts]]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -44,22 +41,9 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 
-# the changed nets, with the main route's settings
-detailed_route {*}$::all_args
-if {![design_is_routed]} {
-    error "ECO: nets left unrouted"
-}
-set markers_after [sdu_marker_count $block]
-
 # after
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-utl::info FLW 960 "ECO: $cells_added cells added, router markers $markers_before before and $markers_after after."
-
-# A route with markers left fails the stage; its database is kept for a look.
-if {$markers_after > 0} {
-    orfs_write_db $::env(RESULTS_DIR)/5_2_route-failed.odb
-    error "ECO: $markers_after router markers left, $markers_before before the ECO"
-}
+utl::info FLW 960 "ECO: $cells_added cells added ahead of detailed routing."

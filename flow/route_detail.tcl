@@ -22,3 +22,6 @@ foreach name {M4 M5} {
     }
 }
 utl::info FLW 942 "Trunk rule at the default width and spacing on M4 and M5."
+
+# repairs on the global route
+source [file join [file dirname [info script]] eco.tcl]

@@ -24,6 +24,7 @@ out=build/checks/clock_tree
 mkdir -p "$out"
 failed=0
 table=""
+offsets=""
 
 # one session for each mode and corner
 for mode in func_a func_b; do
@@ -42,11 +43,13 @@ for mode in func_a func_b; do
             echo "$mode $corner: expected two rows, see $log"
         fi
         table+="$rows"$'\n'
+        offsets+="$(grep '^OFFSET ' "$log" | sed 's/^OFFSET //')"$'\n'
     done
 done
 
 printf "%-7s %-5s %-9s %6s %10s %6s %8s %6s  %s\n" mode corner clock sinks "insert ps" limit "skew ps" limit verdict
 printf '%s' "$table" | grep .
+printf '%s' "$offsets" | grep .
 if [ $failed -ne 0 ]; then
     echo "clock_tree: FAIL"
     exit 1

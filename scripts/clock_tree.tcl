@@ -142,6 +142,11 @@ proc clock_detail {clock worst best sinks} {
     }
 }
 
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
 proc measure {} {
     set odb [setting SDU_ODB]
     set mode [setting SDU_MODE]
@@ -187,6 +192,7 @@ proc measure {} {
     # each clock's sinks: register and macro clock pins
     set misses 0
     set rows {}
+    set spans {}
     dict for {clock limit} $::limits {
         lassign $limit insertion_limit skew_limit
         set clock_object [get_clocks -quiet $clock]
@@ -214,6 +220,7 @@ proc measure {} {
         set fanout {}
         set worst ""
         set best ""
+        set arrivals {}
         foreach pin $sinks {
             set edge [active_edge $pin]
             set arrival [get_property $pin arrival_max_$edge]
@@ -223,6 +230,7 @@ proc measure {} {
             if {$edge == "fall"} {
                 set arrival [expr {$arrival - [$clock_object time fall] / [sta::unit_scale time]}]
             }
+            lappend arrivals $arrival
             if {$worst == "" || $arrival > [lindex $worst 1]} {
                 set worst [list [get_full_name $pin] $arrival]
             }
@@ -244,6 +252,7 @@ proc measure {} {
 
         set insertion [lindex $worst 1]
         set skew [expr {$insertion - [lindex $best 1]}]
+        dict set spans $clock [list [lindex $best 1] [median $arrivals] $insertion]
         set verdict ok
         if {$insertion > $insertion_limit || $skew > $skew_limit} {
             set verdict MISS
@@ -256,6 +265,11 @@ proc measure {} {
             clock_detail $clock $worst $best $sinks
         }
     }
+    # offset between the two trees, for the paths that cross between them
+    lassign [dict get $spans clk_core] core_early core_median core_late
+    lassign [dict get $spans clk_cfg] cfg_early cfg_median cfg_late
+    puts [format "OFFSET %s %s clk_cfg against clk_core: medians %.1f and %.1f ps (%+.1f), clk_cfg earliest %+.1f ps after clk_core latest" \
+        $mode $corner $cfg_median $core_median [expr {$cfg_median - $core_median}] [expr {$cfg_early - $core_late}]]
     puts [format "ROW %-7s %-5s %-9s %6s %10s %6s %8s %6s  %s" mode corner clock sinks "insert ps" limit "skew ps" limit verdict]
     foreach row $rows {
         puts $row
