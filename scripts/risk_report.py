@@ -5,12 +5,15 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 INSERTION_LIMIT = 350.0
 MODES = ("func_a", "func_b")
 CORNERS = ("slow", "fast")
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
+SOURCE = {"func_a": "clk_a at 1.125 GHz", "func_b": "clk_b at 1.024 GHz"}
+LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "sdu.limits.toml"
 
 
 class Missing(Exception):
@@ -183,7 +186,7 @@ def share_drop_power(logs, reports):
         raise Missing("no SLVT share line")
     print(f"  {share[0]} (scripts/vt_share.tcl)")
 
-    powers = {}
+    signed = {}
     for name, report in reports:
         check = report["checks"].get("ir")
         if not check or check.get("status") not in ("pass", "fail", "open"):
@@ -207,16 +210,59 @@ def share_drop_power(logs, reports):
         milliwatts, run, mode, corner = match(r"([\d.]+) mW on the run (\S+), mode (\S+), corner (\S+)",
                                               totals[0]["text"])
         figures = report["figures"]
-        macro = f", macros {figures['macro_power_mw']:.1f} mW" if "macro_power_mw" in figures else ""
-        powers[mode] = f"  power {mode}: {figures.get('power_mw', float(milliwatts)):.1f} mW{macro}, workload {run} " \
-                       f"at {corner}, {name}{estimate}"
+        signed[name] = (mode, corner, figures.get("power_mw", float(milliwatts)), figures.get("macro_power_mw"),
+                        run, estimate)
+
+    # The sign-off adds each macro's specified supply, power.macro_mw, to the
+    # Liberty figure, so the same sum is given beside report_power's.
+    specified = tomllib.loads(LIMITS.read_text()).get("power", {}).get("macro_mw", {})
+    own = {mode: workload_power(logs, mode) for mode in MODES}
     for mode in MODES:
-        if mode in powers:
-            print(powers[mode])
-    absent = [mode for mode in MODES if mode not in powers]
-    if absent:
-        raise Missing(f"no sign-off run given has the power of {', '.join(absent)}; "
-                      "the power check times one mode, the configuration's power.mode")
+        figures = own[mode]
+        unknown = sorted(set(figures["macros"]) - set(specified))
+        if unknown:
+            raise Missing(f"no power.macro_mw in {LIMITS.name} for {', '.join(unknown)}")
+        figures["specified"] = sum(count * specified[master] for master, count in figures["macros"].items())
+        estimate = " (estimate: typical-only macro views)" if figures["macro"] > 0 else ""
+        print(f"  power {mode}: {figures['total']:.1f} mW (macros {figures['macro']:.1f} mW) from report_power, "
+              f"{figures['total'] + figures['specified']:.1f} mW with power.macro_mw ({figures['specified']:.1f} mW) "
+              f"added, workload on {SOURCE[mode]} (clk_sel {figures['select']}) at TT, {figures['share']}% of "
+              f"{figures['pins']} pins annotated, risk.{mode}.typical.log{estimate}")
+    for name, (mode, corner, milliwatts, macro, run, estimate) in signed.items():
+        macro_text = f", macros {macro:.1f} mW" if macro is not None else ""
+        print(f"  sign-off power {mode}: {milliwatts:.1f} mW{macro_text}, workload {run} at {corner}, "
+              f"{name}{estimate}")
+        if mode in own and corner == "TT":
+            for label, figure in (("report_power", own[mode]["total"]),
+                                  ("with power.macro_mw", own[mode]["total"] + own[mode]["specified"])):
+                difference = figure - milliwatts
+                print(f"  {'':10}{mode} {label} minus the sign-off's: {difference:+.1f} mW "
+                      f"({100 * difference / milliwatts:+.1f}%)")
+
+
+def workload_power(logs, mode):
+    lines = read_log(logs / "activity.log")
+    runs = [line for line in lines if line.startswith(f"power_activity: {mode} ")]
+    if len(runs) != 1:
+        failures = "; ".join(line for line in lines if line.startswith("power_activity: FAIL"))
+        raise Missing(f"no passing workload run of {mode} in activity.log{': ' + failures if failures else ''}")
+    select, saif = match(r"power_activity: \S+ test workload: \d+ cycles, \d+ events, clk_sel (\d), (\S+)$", runs[0])
+    if int(select) != MODES.index(mode):
+        raise Missing(f"the {mode} workload ran with clk_sel {select}")
+    lines = risk_lines(logs, mode, "typical", "power", "POWER")
+    activity = [line for line in lines if line.startswith("POWER activity ")]
+    reports = [line for line in lines if line.startswith("POWER json ")]
+    macros = [line.split()[2:] for line in lines if line.startswith("POWER macros ")]
+    if len(activity) != 1 or len(reports) != 1 or len(macros) != 1 or len(macros[0]) % 2:
+        raise Missing(f"{mode} typical: POWER lines incomplete")
+    file, annotated, pins, share = match(r"POWER activity (\S+) annotated (\d+) of (\d+) pins ([\d.]+)%$",
+                                         activity[0])
+    if Path(file).resolve() != Path(saif).resolve():
+        raise Missing(f"{mode}: the power session read {file}, the workload wrote {saif}")
+    groups = json.loads(reports[0][len("POWER json "):])
+    return {"total": 1000 * groups["Total"]["total"], "macro": 1000 * groups["Macro"]["total"],
+            "share": share, "pins": pins, "select": select,
+            "macros": {master: int(count) for master, count in zip(macros[0][::2], macros[0][1::2])}}
 
 
 def read_reports(folders, odb):

@@ -31,6 +31,7 @@ rm -f "$out"/*.log
 
 # one openroad session for each mode and corner and each script
 runs=(
+    "power"
     "clock func_a slow"
     "clock func_a fast"
     "clock func_b slow"
@@ -57,6 +58,16 @@ run_job() {
             SDU_MODE=$mode SDU_CORNER=$corner SDU_BLOCKS="$*" timeout 1800 \
                 openroad -exit -no_splash -threads "$threads" scripts/risk_report.tcl \
                 > "$out/risk.$mode.$corner.log" 2>&1 ;;
+        power)
+            # The workload's activity comes from a gate-level run of the bench,
+            # then each functional mode takes a TT session of its own.
+            scripts/power_activity.sh "$SDU_ODB" "$out/activity" func_a func_b > "$out/activity.log" 2>&1 || return
+            for mode in func_a func_b; do
+                SDU_MODE=$mode SDU_CORNER=typical SDU_BLOCKS=power SDU_ACTIVITY=$out/activity/$mode/activity.saif \
+                    SDU_ACTIVITY_SCOPE=power_activity/bench/dut timeout 1800 \
+                    openroad -exit -no_splash -threads "$threads" scripts/risk_report.tcl \
+                    > "$out/risk.$mode.typical.log" 2>&1
+            done ;;
         vt)
             timeout 900 openroad -exit -no_splash -threads "$threads" scripts/vt_share.tcl \
                 > "$out/vt_share.log" 2>&1 ;;

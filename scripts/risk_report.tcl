@@ -1,8 +1,10 @@
 # Known-risk figures of one mode at one corner on a final database
-# Usage: SDU_ODB=file.odb SDU_SPEF=file.spef SDU_MODE=func_a|func_b|shift SDU_CORNER=slow|fast
-#        SDU_BLOCKS="branch fft phase hold" openroad -exit -no_splash scripts/risk_report.tcl
+# Usage: SDU_ODB=file.odb SDU_SPEF=file.spef SDU_MODE=func_a|func_b|shift SDU_CORNER=slow|fast|typical
+#        SDU_BLOCKS="branch fft phase hold power" openroad -exit -no_splash scripts/risk_report.tcl
+#        (the power block also needs SDU_ACTIVITY=file.saif and SDU_ACTIVITY_SCOPE)
 
-set lib_corners {slow SS fast FF}
+set lib_corners {slow SS fast FF typical TT}
+set annotated_min 95.0
 set branch_sources {func_a a func_b b}
 
 proc setting {name} {
@@ -185,6 +187,47 @@ proc hold {} {
     puts "HOLD buffers $total $masters"
 }
 
+# workload power from the SAIF file of a gate-level run of the bench
+proc power {} {
+    set file [setting SDU_ACTIVITY]
+    set scope [setting SDU_ACTIVITY_SCOPE]
+    if {![file readable $file] || [file size $file] == 0} {
+        error "activity file $file is missing or empty"
+    }
+    read_saif -scope $scope $file
+
+    # Pins that the SAIF file leaves out would take the default activity, so
+    # the figure stands only when nearly every pin was annotated.
+    with_output_to_variable annotation {report_activity_annotation}
+    set counts {}
+    foreach line [split $annotation \n] {
+        if {[regexp {^(\S+)\s+(\d+)$} [string trim $line] -> source count]} {
+            dict set counts $source $count
+        }
+    }
+    if {![dict exists $counts saif]} {
+        error "no pin annotated from $file under $scope"
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set share [expr {100.0 * [dict get $counts saif] / $total}]
+    puts [format "POWER activity %s annotated %d of %d pins %.1f%%" $file [dict get $counts saif] $total $share]
+    if {$share < $::annotated_min} {
+        error [format "%.1f%% of the pins annotated from %s, at least %.0f%% needed" $share $file $::annotated_min]
+    }
+
+    report_power
+    with_output_to_variable report {report_power -format json -digits 9}
+    puts "POWER json [string map {\n { }} $report]"
+
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] == "BLOCK"} {
+            dict incr macros [[$inst getMaster] getName]
+        }
+    }
+    puts "POWER macros $macros"
+}
+
 proc run {} {
     set odb [setting SDU_ODB]
     set spef [setting SDU_SPEF]
@@ -220,7 +263,7 @@ proc run {} {
 
     # The branch block takes the derates out, so it runs last.
     set failed 0
-    foreach block {fft phase hold branch} {
+    foreach block {fft phase hold power branch} {
         if {$block ni $blocks} {
             continue
         }
@@ -230,6 +273,7 @@ proc run {} {
                 fft {fft}
                 phase {phase}
                 hold {hold}
+                power {power}
             }
         } message]} {
             puts "risk_report: FAIL $block: $message"

@@ -112,28 +112,14 @@ if [ $failed -ne 0 ]; then
 fi
 
 # cell models from the Liberty files; the clock gate's is the project's own
-libs=$FLOW_HOME/platforms/asap7/lib/NLDM
-liberty=()
-for vt in LVT SLVT; do
-    for group in AO INVBUF OA SEQ SIMPLE; do
-        file=$(ls $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* 2>/dev/null | head -1)
-        if [ -z "$file" ]; then
-            echo "SCAN FAIL: no $group $vt Liberty file in $libs"
-            exit 1
-        fi
-        liberty+=("$file")
-    done
-done
-if ! yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir ${liberty[*]}; opt_clean -purge; opt; opt_clean -purge; write_verilog -noattr $out/cells.v" \
-        > "$out/cells.log" 2>&1; then
-    cat "$out/cells.log"
-    echo "SCAN FAIL: yosys could not write the cell models"
+if ! scripts/cell_models.sh SS "$out/cells.v"; then
+    echo "SCAN FAIL: no cell models"
     exit 1
 fi
 
 # build
 if ! timeout 1200 iverilog -g2012 -o "$out/sdu_scan.vvp" -s sdu_scan_tb \
-        "$netlist" "$out/cells.v" sim/models/ICGx1_ASAP7_75t_L.v sim/models/fake*.v \
+        "$netlist" "$out/cells.v" sim/models/ICG*.v sim/models/fake*.v \
         tests/scan/sdu_scan_tb.sv > "$out/build.log" 2>&1; then
     grep -v "warning" "$out/build.log" | head -20
     echo "SCAN FAIL: iverilog could not build the bench"
