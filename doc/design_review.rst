@@ -13,6 +13,10 @@ the plan (F1 to F3), which the second floorplan and a registered AXI4-Lite
 READY fixed, and detailed routing on that floorplan showed a fourth (F4).
 The sign-off of the second floorplan and the runs of the third gave F5 to
 F11, and the sign-off of the third floorplan's route F12 to F16.
+A reading of release 1.0 gave F17 to F21, and the plan's revision for
+release 1.1 three more cases (R9, R12 and R13) that apply to the flow-only
+clk_cfg tree that was built. Its other cases (R10, R11 and R14) concern
+clk_cfg as a gated branch of clk_core, which was not needed.
 
 .. list-table::
    :header-rows: 1
@@ -290,9 +294,86 @@ F11, and the sign-off of the third floorplan's route F12 to F16.
    * - F16
      - clk_cfg's insertion at SS exceeds its 420 ps cap: the clock passes
        the root, a buffer, the divider's clock-to-output and the AO22
-       before a tree of 247 registers with gated branches.
+       before a tree of 247 registers with gated branches, which the tree
+       builder gave six levels (167 ps after the AO22 on route-5).
      - medium
-     - Open, on the pending list with three attempts: the registers held
-       beside the mux (435.6 ps, route-2), the divider on the root net
-       (465.4 ps, route-3) and a BUFx12f ahead of it (437.9 ps, route-4).
-     - the project's clock check (``make check-clock-final``)
+     - After three attempts that moved the divider (435.6 ps on route-2,
+       465.4 ps on route-3, 437.9 ps on route-4), the flow builds clk_cfg's
+       tree itself: one root buffer drives the 22 clock gates (ICGx4) and
+       the ungated registers' leaf buffers, and each gate drives its
+       registers or leaf buffers directly (387.8 ps at SS in func_a,
+       388.3 ps in func_b).
+     - the project's clock check on runs route-6 and route-8
+   * - F17
+     - Two builds of release 1.0 from the same commit parted in the ECO's
+       incremental detailed route after matching to the end of the main
+       route, so ``make signoff`` from a clean checkout could not rebuild
+       the committed views and failed the sign-off's rebuilt check.
+     - high
+     - The ECO's repairs run ahead of detailed routing on the global route,
+       and the router routes every net once.
+     - identical final DEF, netlist and SPEF of runs route-6, route-7 and
+       route-8; sign-off rebuilt check of run signoff-11
+   * - F18
+     - Shift was timed with the same sharp scan_clk edge as the functional
+       clocks, while the requirements name slow edges through the same
+       tree as a known risk.
+     - medium
+     - shift.sdc gives scan_clk a BUFx8 driving 150 fF of chip-level test
+       routing and scan_en and scan_in a BUFx2 driving 40 fF (about 240 ps
+       edges at SS), and a BUFx12f clock input buffer beside the pin
+       restores the edge.
+     - sign-off slack, clocks, sdc and electrical checks of run signoff-9
+       (hold in shift +34.7 ps at SS and +10.6 ps at FF)
+   * - F19
+     - 3,138 of release 1.0's 7,733 hold buffers padded scan hops between
+       flops on different clock leaves, since the chains were ordered by
+       location before the tree existed.
+     - low
+     - Each chain is reordered by clock leaf after the tree, with its ends
+       and clock runs kept (cross-leaf hops 3,332 to 539).
+     - ``scripts/hold_buffers.tcl`` on runs route-5 and route-6 (6,161
+       buffers, 744 on scan hops); the project's scan trace and shift
+       simulation on route-6
+   * - F20
+     - Release 1.0 gave the power of func_a only, and the project's risk
+       report failed its func_b block.
+     - low
+     - The risk report times func_b at TT with the SAIF of a gate-level
+       workload run at clk_b, and func_a the same way as a cross-check.
+     - ``make risks`` on run route-6
+   * - F21
+     - The flow's ICGx4 clock gates had no gate-level model, so the
+       project's scan shift simulation could not build its bench on
+       route-6.
+     - low
+     - An ICGx4 model beside the ICGx1's in sim/models, and one script that
+       writes the kit's cell models for both gate-level benches.
+     - the project's scan shift simulation on route-6 and route-8
+   * - R9
+     - Taking the AO22's input straight from the divider's QN would flip
+       clk_cfg's sense, so that clk_cfg rises one clk_core period away from
+       where cfg_phase says, which block timing cannot see.
+     - high
+     - The inverter behind the divider's QN stays, so clk_cfg keeps its
+       sense and cfg_phase its meaning.
+     - the case does not arise; the bench's cfg_phase checks and AXI4-Lite
+       traffic on the RTL (sign-off bench check) and on the final netlist
+       (gatesim) of run signoff-9
+   * - R12
+     - A flatter clk_cfg tree can put clk_cfg ahead of clk_core's
+       registers and reverse the skew of the paths between them.
+     - medium
+     - The offset between the trees is stated, and hold between them is
+       closed again at FF and in shift.
+     - the project's clock check on route-6 (clk_cfg's median 38.6 ps after
+       clk_core's at SS, 14.8 ps at FF); sign-off slack check of run
+       signoff-9
+   * - R13
+     - Moving the divider and AO22 beside the OR saves no wire, since the
+       clk_cfg box stays at the north middle.
+     - low
+     - The divider and AO22 stay in the box, the 60 um is driven once by
+       the BUFx12f beside the OR, and no wire saving is claimed.
+     - stage-by-stage clk_cfg table in runs/clock_tree.rst (route-5 and
+       route-6)

@@ -1,3 +1,168 @@
+Release 1.1
+===========
+
+Release 1.1 is the design database of run route-8, which
+``make signoff NUM_CORES=12`` built in one go from a clean checkout of
+commit 80daee5 with build/ empty (RTL 44c8935, unchanged since release
+1.0).
+That commit holds the views of route-6, and route-8 rebuilt them exactly.
+The release commit, named in the README, adds the sign-off's record of
+route-8, the run records and the documents, and changes no flow input.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Result
+   * - The ECO's repairs run ahead of detailed routing, and the router
+       routes every net once.
+     - The ECO's incremental route after the main one did not repeat, so
+       release 1.0 could not be rebuilt from its commit (design review
+       F17).
+     - route-6, route-7 and route-8 give the same final DEF, netlist and
+       SPEF, and the same views.
+   * - The flow rebuilds clk_cfg's tree in two levels: one root buffer on
+       the AO22, the 22 clock gates as ICGx4, leaf buffers by cluster.
+     - clk_cfg took 436.0 ps at SS against 420 (F16).
+     - 387.8 ps in func_a and 388.3 ps in func_b at SS, 36.7 ps of skew.
+   * - shift.sdc models the test controller (a BUFx8 driving 150 fF on
+       scan_clk, a BUFx2 driving 40 fF on scan_en and scan_in), and a
+       BUFx12f beside the scan_clk pin restores the edge.
+     - The requirements name slow scan edges as a known risk (F18).
+     - Hold in shift +34.7 ps at SS and +10.6 ps at FF.
+   * - Each scan chain is reordered by clock leaf after the tree.
+     - 3,138 of 7,733 hold buffers padded hops between leaves (F19).
+     - 6,161 hold buffers, 744 of them on scan hops.
+   * - The risk report gives func_b's power.
+     - Release 1.0 gave func_a's only (F20).
+     - 194.6 mW at TT in func_b (estimate).
+
+Sign-off verdict
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - signoff-11
+     - ``make signoff NUM_CORES=12`` from the clean checkout of 80daee5
+       (route-8)
+     - SIGNOFF PASS: 29 checks pass, rebuilt among them (14 of 14), and
+       every project check passes; the command exits 0
+   * - signoff-12
+     - ``signoff run signoff/sdu.toml --record`` on route-8
+     - SIGNOFF PASS: 28 checks pass; record not applicable, since the run
+       wrote runs/signoff.csv, and lock, since the clone lay outside the
+       project's folder
+   * - signoff-13
+     - ``signoff run signoff/sdu.toml --release`` on route-8, once
+     - run once on a clean checkout of the release commit
+
+The project's own checks on route-8 ran within run signoff-11 and pass:
+the four-state check, the SLVT share, the clock check, the scan chain
+trace, the scan shift simulation, the scan checks on faulty copies and the
+views test.
+
+Targets
+-------
+
+Figures that rest on the SRAM macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Route-8
+     - Run
+   * - frame cadence, shortest clk_core phase, clock switch
+     - 1,024 cycles, at least 444 ps, at most 7 slow cycles
+     - 1,024 cycles, 444 ps, 4.53 cycles
+     - signoff-11 bench
+   * - coverage, lines and branches
+     - 90%
+     - 99.66% and 99.53%
+     - signoff-11
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 17 of 20
+     - signoff-11
+   * - outline
+     - die at most 46,911 um2
+     - 520.182 x 90.18 um, 46,910 um2
+     - signoff-11 goals
+   * - SLVT share
+     - at most 25%
+     - 4.1% of 71,828 cells
+     - signoff-11, ``make check-vt-final``
+   * - scan chains
+     - 4 of at most 3,000 flops
+     - 2,099, 2,098, 2,098 and 2,098
+     - signoff-11, ``make check-scan``
+   * - setup, every mode at SS and FF
+     - slack 0
+     - +21.8 ps (func_a, SS)
+     - signoff-11
+   * - hold, every mode at SS and FF
+     - slack 0
+     - +10.6 ps (FF), +34.7 ps in shift at SS
+     - signoff-11
+   * - clk_core insertion and skew, func_a and func_b
+     - 350 and 80 ps
+     - 344.0 and 51.1 ps at SS, 213.6 and 45.9 ps at FF (func_a);
+       344.5 and 214.2 ps of insertion in func_b
+     - signoff-11, ``make check-clock-final``
+   * - clk_cfg insertion and skew, func_a and func_b
+     - 420 and 80 ps
+     - 387.8 and 36.7 ps at SS, 219.3 and 23.8 ps at FF (func_a);
+       388.3 and 219.8 ps of insertion in func_b
+     - signoff-11, ``make check-clock-final``
+   * - clock slew at register pins, TT
+     - 60 ps
+     - 59.7 ps, at the divider's clock pin
+     - signoff-11
+   * - slew, capacitance and fanout
+     - Liberty and SDC limits
+     - met
+     - signoff-11
+   * - routing, DRC and LVS
+     - clean
+     - no router marker, no deck marker outside the classes that stock
+       blocks break too, LVS passes
+     - signoff-11
+   * - static drop
+     - at most 2.5% a rail
+     - 2.38% on VDD and 1.94% on VSS (estimate)
+     - signoff-11
+   * - power on the workload at TT
+     -
+     - 208.6 mW in func_a (estimate), 194.6 mW in func_b (estimate, risk
+       report on route-6)
+     - signoff-11, ``make risks``
+
+Open items
+----------
+
+signoff/pending is empty.
+The clock slew at the divider's clock pin is 0.3 ps under its limit, which
+the release keeps because the flow repeats exactly, but which any change
+to the design or the flow can take over (doc/risks.rst).
+No ATPG or fault-coverage run was made, since no such tool is on this
+machine.
+
+CI
+--
+
+CI runs ``make ci`` on a clean clone with an empty HOME.
+On commit 80daee5, whose flow inputs the release keeps, it passed in
+10.5 minutes, 9 steps passed and none failed (run ci-4).
+
 Release 1.0
 ===========
 
@@ -6,6 +171,17 @@ Release 1.0 is the design database of run route-5, which
 c655b1e with build/ empty (RTL 44c8935, frozen at b8fa481).
 The release commit c971ca0, named in the README, adds the views of that database,
 the sign-off's record of it and the documents.
+
+A second ``make signoff NUM_CORES=12`` from a clean checkout of c971ca0,
+on a fresh machine of the same kind, did not rebuild route-5.
+Every stage repeated it to the count up to the end of the main detailed
+route, and the ECO's incremental route in the same session then went its
+own way, so the final database and every Liberty view and standalone SDC
+differed from the committed ones, and that run's sign-off failed rebuilt
+(29 checks passed).
+Release 1.0's sign-off therefore rests on a database that ``make`` does not
+rebuild exactly, and its commit signs off only with route-5 itself.
+Release 1.1 fixes this (design review F17).
 
 Sign-off verdict
 ----------------

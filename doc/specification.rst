@@ -578,8 +578,29 @@ The AO22's bypass input takes the root net through two BUFx2, one beside
 the OR and one at the AO22.
 They stand in for the divider's clock-to-output, so that shift sees about
 the same clk_cfg arrival as the functional modes.
-clk_cfg's own tree serves the 265 flops and clock gates in and beside that
-box.
+clk_cfg's own tree serves the 247 registers and 22 clock gates in that box.
+The tree builder gave it six levels, 167 ps after the AO22 at SS on
+route-5, so the flow builds it again in two.
+A BUFx16f at the centre of the loads, driven by the AO22, drives every clock
+gate of the model unit and one leaf buffer for each 16 or fewer ungated
+registers.
+Each gate is sized to an ICGx4 and drives its registers directly, or,
+where it has more than 16, leaf buffers of up to 16 each (the write data
+and read data gates).
+That took 120 ps after the AO22 on route-6.
+The inverter behind the divider's QN stays, so that clk_cfg keeps its
+sense and ``cfg_phase`` its meaning.
+
+In shift, scan_clk comes from the test controller with a slow edge (about
+240 ps at the pin at SS in the shift constraints), and a BUFx12f beside
+the scan_clk pin restores it ahead of the mux.
+
+After the tree each scan chain is reordered so that flops under one leaf
+buffer follow each other.
+A hop between leaves has almost no delay against the skew between them,
+and such hops took 3,138 of release 1.0's 7,733 hold buffers.
+The reorder keeps each chain's flops, its ends and its runs of clk_core and
+clk_cfg flops, and it took the hops between leaves from 3,332 to 539.
 
 The nets from the root to the leaf buffers of clk_core's tree carry a rule
 of three times the width and twice the spacing on M6 and M7, where they are
@@ -608,8 +629,10 @@ clock-wire estimate, which is pessimistic for a trunk on M6 and M7 under
 the double-width rule, so the extracted figures of the final database
 decide.
 clk_cfg's 420 ps must hold the same 91.8 ps, the divider's clock buffer
-and its 60 um of wire, the divider's clock-to-output, the AO22 and the
-local tree.
+and its 60 um of wire, the divider's clock-to-output, the inverter, the AO22
+and the local tree.
+On route-6 the AO22's output was reached at 268.2 ps, which leaves about
+150 ps for the local tree, and the two-level tree took 120 ps of it.
 The skew cap rests on the matching steps.
 On the trial placement with the root changes (run fp3-east2) the gated
 trees' median came within 8.4 ps of the registers' median and every macro

@@ -461,3 +461,93 @@ by hand.
      -
      - 9 passed, 0 failed, 17.2 min; placed SLVT 4.5%, utilization 51.8%
      - ci.rst
+   * - route-6
+     - 44c8935
+     - the flow of e1385d0 resumed from route-5's placed database: clk_cfg's
+       tree rebuilt, chains by clock leaf, the ECO ahead of detailed routing
+     - +2.4 (ECO, global-route estimate)
+     - 0.0
+     - +40.2 (ECO estimate, SS); 5,623 hold buffers after the tree
+     - none, 544,656 um
+     - 0 router markers
+     - 150 ECO buffers; 435,858 um of wire, 688,330 vias; clk_cfg 387.8 ps
+       at SS
+     - clock_tree.rst, routing.rst
+   * - signoff-9
+     - 44c8935
+     - ``make signoff`` on route-6: the sign-off and the project's checks
+     - +21.8
+     - 0.0
+     - +10.6 at FF, +34.7 in shift at SS
+     -
+     - drc clean
+     - SIGNOFF FAIL on rebuilt alone (views of route-5), 29 pass; every
+       project check passes, clock slew 59.7 ps at TT
+     - signoff.rst
+   * - route-7
+     - 44c8935
+     - ``make signoff`` from a clean clone of e1385d0 with build/ empty
+     - +2.4 (ECO, global-route estimate)
+     - 0.0
+     - +40.2 (ECO estimate, SS)
+     - none
+     - 0 router markers
+     - final DEF, netlist and SPEF equal to route-6's; its 14 views equal
+       route-6's
+     - routing.rst
+   * - signoff-10
+     - 44c8935
+     - the sign-off and the project's checks within that ``make signoff``
+     - +21.8
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean
+     - SIGNOFF FAIL on rebuilt alone (views of route-5), 28 pass (lock not
+       applicable outside the project's folder); the scan shift simulation
+       failed on the ICGx4 model that e1385d0 lacked
+     - signoff.rst
+   * - ci-4
+     - 44c8935
+     - ``.ci/run`` on a clean clone of 80daee5, empty HOME, beside route-8
+     -
+     -
+     -
+     -
+     -
+     - 9 passed, 0 failed, 10.5 min
+     - ci.rst
+   * - route-8
+     - 44c8935
+     - ``make signoff`` from a clean clone of 80daee5, which holds route-6's
+       views, with build/ empty
+     - +2.4 (ECO, global-route estimate)
+     - 0.0
+     - +40.2 (ECO estimate, SS)
+     - none
+     - 0 router markers
+     - final DEF, netlist and SPEF equal to route-6's and route-7's; the
+       final database of release 1.1
+     - routing.rst
+   * - signoff-11
+     - 44c8935
+     - the sign-off and the project's checks within that ``make signoff``
+     - +21.8
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean
+     - SIGNOFF PASS, 29 pass, rebuilt 14 of 14; every project check
+       passes, clk_cfg 387.8 / 388.3 ps at SS; exit 0 in 72 min
+     - signoff.rst
+   * - signoff-12
+     - 44c8935
+     - ``signoff run signoff/sdu.toml --record`` on route-8
+     - +21.8
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean
+     - SIGNOFF PASS, 28 pass (lock not applicable outside the project's
+       folder); wrote runs/signoff.csv
+     - signoff.rst

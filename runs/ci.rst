@@ -102,3 +102,26 @@ beside it.
 The flow through placement (14.5 minutes) and the early run (2.7 minutes)
 remain the critical path, and the whole run is inside the requirements'
 aim of 20 minutes.
+
+Run ci-4: the commit that holds route-6's views
+-----------------------------------------------
+
+``.ci/run`` on a clean clone of commit 80daee5 with an empty HOME passed in
+10.5 minutes (23:39:20 to 23:49:51), at a lower priority beside the build of
+route-8:
+
+.. code-block:: text
+
+   === flow: PASS (522 s)
+   === cases: PASS (2 s)
+   === xcheck: PASS (2 s)
+   === function: PASS (131 s)
+   === sdc: PASS (25 s)
+   === placed: PASS (61 s)
+   === vt: PASS (1 s)
+   === scan: PASS (3 s)
+   === early: PASS (96 s)
+   ci: 9 passed, 0 failed
+
+The new split of the driving cells between the shared and the mode
+constraints passes the placed constraints check of every mode.

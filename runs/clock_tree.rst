@@ -221,3 +221,186 @@ From run cts-5 on, the divider register and the AO22's bypass input take
 the root net, the bypass input through two buffers that stand in for the
 divider's clock-to-output, and the project's clock check counts the
 divider as part of the clock rather than as a sink.
+
+Run route-6: a planned clk_cfg tree
+-----------------------------------
+
+Release 1.0 (route-5) missed one target: clk_cfg reached its latest register
+436.0 ps after the clock port at SS in func_a (438.5 ps in func_b) against
+420.
+We traced that register's clock on route-5's SPEF at SS in func_a, with
+the SDC's derates taken out as the project's clock check does, and again on
+route-6, whose flow (commit e1385d0) rebuilds clk_cfg's tree after the tree
+builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-5 arrival (ps)
+     - route-6 arrival (ps)
+   * - clk_a gate (GCLK)
+     - 42.0
+     - 42.9
+   * - OR of the gated clocks
+     - 89.0
+     - 91.4
+   * - divider clock buffer (BUFx12f beside the OR)
+     - 119.8
+     - 122.4
+   * - divider CLK, after 60 um of wire
+     - 136.8
+     - 141.3
+   * - divider QN
+     - 203.3
+     - 208.7
+   * - inverter
+     - 226.8
+     - 233.3
+   * - AO22
+     - 268.9
+     - 268.2
+   * - tree level 1
+     - 298.4 (BUFx16f)
+     - 307.5 (root BUFx16f)
+   * - tree level 2
+     - 319.3 (BUFx16f)
+     - 352.0 (clock gate, ICGx4)
+   * - tree level 3
+     - 348.8 (leaf BUFx8)
+     - 386.1 (leaf BUFx8)
+   * - tree level 4
+     - 378.7 (clock gate, ICGx1)
+     -
+   * - tree level 5
+     - 408.3 (BUFx16f)
+     -
+   * - tree level 6
+     - 434.0 (BUFx16f)
+     -
+   * - register CLK
+     - 436.0 (``write_data[25]``)
+     - 387.8 (``write_data[7]``)
+
+Up to the AO22 the two runs agree within 7 ps, and the 60 um between the
+OR and the clk_cfg box is driven once, by the BUFx12f.
+The tree builder had put the 22 clock gates of the model unit three buffer
+levels below the AO22, then a two-level tree under each gate and four delay
+buffers ahead of the 14 ungated registers to match them: 167 ps after the
+AO22.
+flow/clock_repair.tcl now takes that tree apart and builds its own: one
+BUFx16f at the centre of the loads drives every clock gate and one leaf
+buffer for the ungated registers, each gate becomes an ICGx4 and drives its
+registers directly, and the two gates with more than 16 registers (write
+data and read data) drive leaf buffers of up to 16.
+That leaves 120 ps after the AO22.
+
+.. code-block:: text
+
+   [INFO FLW-0944] Clock: clk_cfg tree rebuilt, 94 cells removed, 22 clock gates and 6 leaf buffers on one root buffer.
+
+The project's clock check on route-6's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - clk_core insertion / skew (ps)
+     - clk_cfg insertion / skew (ps)
+     - clk_cfg median after clk_core's (ps)
+   * - func_a
+     - SS
+     - 344.0 / 51.1
+     - 387.8 / 36.7
+     - +38.6
+   * - func_a
+     - FF
+     - 213.6 / 45.9
+     - 219.3 / 23.8
+     - +14.8
+   * - func_b
+     - SS
+     - 344.5 / 51.1
+     - 388.3 / 36.7
+     - +38.6
+   * - func_b
+     - FF
+     - 214.2 / 45.9
+     - 219.8 / 23.8
+     - +14.8
+
+clk_cfg is within 420 ps, and within the 410 ps we aimed at, in both
+functional modes, so the pending row clock_tree_slow is gone.
+clk_cfg still arrives after clk_core on average, but its earliest register
+is now only 7.1 ps after clk_core's latest at SS and 18.1 ps before it at
+FF, where route-5 kept them about 100 ps apart.
+The paths between the two clocks were closed again by the flow's repairs
+and pass the sign-off's slack check in every mode and corner (run
+signoff-9).
+The inverter behind the divider's QN stays, so clk_cfg keeps its sense and
+cfg_phase its meaning.
+
+The root buffer leaves the clock gates' pins with 55.0 ps of slew at SS.
+The worst clock slew of the design, 59.7 ps at TT against 60, is not in
+this tree but at the divider's clock pin at the end of the 60 um line,
+which read 54.0 ps on route-5 with the same buffer: the line's route
+changed with the rest of the design.
+This is the thinnest margin of the release (doc/risks.rst).
+
+Run route-6: scan chains by clock leaf
+--------------------------------------
+
+The hold buffers of route-5, broken down by ``scripts/hold_buffers.tcl``,
+showed that 3,138 of the 7,733 sat on scan hops between flops on different
+leaf buffers, where the hop's QN-to-SI path has almost no delay against
+the skew between the two leaves.
+The stitch orders each chain by location before the tree is built, so
+3,340 of the 8,389 hops crossed leaves.
+flow/scan_leaf_order.tcl reorders each chain after the tree: flops of one
+leaf go together, leaves in the order of their median place in the
+serpentine, and each chain keeps its flops, its ends and its clock runs.
+
+.. code-block:: text
+
+   [INFO FLW-0914] Scan by leaf: cross-leaf hops 3332 to 539, 14664 to 19573 um of hops, 0 hop repeaters removed.
+   [INFO RSZ-0046] Found 1832 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5623 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers serving
+     - route-5
+     - route-6
+   * - scan inputs
+     - 3,384
+     - 744
+   * - register data inputs
+     - 633
+     - 874
+   * - macro inputs
+     - 2,987
+     - 3,354
+   * - gate inputs inside a path
+     - 729
+     - 1,189
+   * - all (after the tree / after global route)
+     - 7,733 (7,089 / 644)
+     - 6,161 (5,622 / 539)
+
+A buffer counts once, under the first class it reaches (scan, data, clock
+gate, macro, port, logic), so one that serves both a macro pin and a scan
+input counts as scan.
+The largest group is now the macro inputs: FFT shuffle write data and the
+reorder banks' write data, which repair works to 18 ps of hold uncertainty
+at the macro clock pins plus its 15 ps margin, since the macros' clock
+buffers arrive after the registers that launch their data.
+Cross-leaf hops still take 431 buffers on 539 hops, same-leaf hops 304 on
+7,850.
+The chains are 33% longer in hop wire (19,573 um), and the project's scan
+trace and shift simulation pass on route-6.
+The flow's repairs time only func_a's constraints with scan_en free, and
+the logs name no corner, so the buffers cannot be split by mode or corner;
+at the pin with the least slack that each serves, the fast corner limits
+all of them on route-5's SPEF.

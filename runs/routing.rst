@@ -366,3 +366,75 @@ The router's incremental pass reworked much more than the 151 nets, and
 the ECO took 20 of the route stage's 51 minutes at twelve threads.
 The routed design has 431,800 um of wire and 688,984 vias, and it is the
 final database (runs/sdu_routed.png).
+
+Runs route-6 to route-8: one detailed route, built again to the byte
+--------------------------------------------------------------------
+
+A second ``make signoff`` from a clean checkout of release 1.0 repeated
+route-5 to the count up to the end of its main detailed route, and then
+the ECO's incremental route in the same session parted from route-5's
+(9,927, 656, 378, 90, 18, 7, 7, 0 markers against 9,780, 709, 435, 122,
+59, 9, 1, 1, 0), with the same 158 buffers in 151 nets.
+So the final database, and every view written from it, changed from one
+build to the next.
+We did not take the incremental route apart further.
+Its repairs had only ever read the global-route estimate, never the
+detailed route, so from commit e1385d0 they run ahead of detailed routing
+instead (flow/eco.tcl, sourced by flow/route_detail.tcl in the route
+stage, on the global route that the stage loads from the database), and the
+router then routes every net once.
+flow/route_check.tcl fails the stage if any marker is left.
+
+.. code-block:: text
+
+   worst slack max 2.4
+   [INFO RSZ-0037] Found 143 long wires.
+   [INFO RSZ-0038] Inserted 150 buffers in 143 nets.
+   [INFO FLW-0960] ECO: 150 cells added ahead of detailed routing.
+   Number of violations = 21233, 2619, 1497, 72, 13, 12, 12, 0
+   [INFO FLW-0961] Detailed route: 0 router markers left.
+
+The route stage took 18 minutes at twelve threads, against 51 for route-5's
+main route and ECO.
+
+Three builds ran this flow at ``NUM_CORES=12``:
+
+- route-6 resumed from route-5's placed database (commit e1385d0, signoff-9).
+- route-7 was ``make signoff`` in one go from a clean clone of e1385d0 with
+  build/ empty (signoff-10).
+- route-8 was ``make signoff`` in one go from a clean clone of 80daee5,
+  which holds route-6's views (signoff-11).
+
+Their stage databases' checksums, as ORFS prints them, matched route-5's
+from synthesis to placement and each other's after the tree.
+From global routing on the .odb files differ in their bytes, while the DEF
+and the global-route guides written from them are the same, so we compare
+what leaves the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - route-6
+     - route-7
+     - route-8
+   * - 6_final.def (sha256, first 16)
+     - 9bc8a75e355f841b
+     - 9bc8a75e355f841b
+     - 9bc8a75e355f841b
+   * - 6_final.v
+     - 9302659ae681d82a
+     - 9302659ae681d82a
+     - 9302659ae681d82a
+   * - 6_final.spef without its ``*DATE`` line
+     - 6e48c56514098c40
+     - 6e48c56514098c40
+     - 6e48c56514098c40
+
+All three final stages print the same marker counts of the one detailed
+route.
+route-8's views equal the ones committed from route-6, so its sign-off's
+rebuilt check passes (14 of 14, run signoff-11).
+The routed design has 435,858 um of wire and 688,330 vias, and route-8 is
+the final database of release 1.1 (runs/sdu_routed.png, drawn from
+route-6).

@@ -271,3 +271,112 @@ signoff-6), which signoff/pending carries as the project's own row, so the
 design is not signed off in full.
 The two runs took about 43 minutes each, side by side and beside the end
 of run signoff-6.
+
+Run signoff-9: route-6
+----------------------
+
+``make signoff NUM_CORES=12`` on route-6, the flow of commit e1385d0
+resumed from route-5's placed database, ran the whole sign-off and the
+project's checks.
+
+.. code-block:: text
+
+   FAIL  rebuilt      2 of 14 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  sdc          31 of 31 items passed
+   PASS  electrical   19 of 19 items passed
+   SIGNOFF FAIL sdu (not signed off): 29 passed; failed: rebuilt; not
+     applicable: frozen, antenna, levels, faults
+   figures: setup_slack_ns=0.021802 hold_slack_ns=0.010596 power_mw=208.55
+     wire_length_um=4.3586e+05
+
+rebuilt compared route-6's views with release 1.0's, which is expected of
+a new database.
+The shift constraints with the test controller's drivers and loads pass
+the sdc check; a first version that set only an input transition on
+scan_clk, scan_en and scan_in failed it ("no set_driving_cell for both
+edges, min and max"), since the specification's limits name a driver for
+every port, and OpenSTA ignores an input transition on a port that has a
+driving cell.
+The worst clock slew is 59.7 ps at TT against 60, at the divider's clock
+pin.
+Every project check passes: the four-state check, the SLVT share, the
+clock check (clk_cfg 387.8 ps at SS in func_a, 388.3 ps in func_b), the
+scan trace, the scan checks on faulty copies and the views test (15).
+The scan shift simulation passed once an ICGx4 model was added to
+sim/models (commit 80daee5); before that, iverilog could not build its
+bench from the final netlist.
+
+Run signoff-10: route-7
+-----------------------
+
+``make signoff NUM_CORES=12`` from a clean clone of e1385d0 with build/
+empty built route-7 in 72 minutes, beside the end of signoff-9.
+Its final DEF, netlist and SPEF equal route-6's (runs/routing.rst), and so
+do all 14 views that it wrote.
+Its sign-off passed 28 checks and failed rebuilt alone, against release
+1.0's views; lock was not applicable, since the clone lay outside the
+project's folder.
+Its scan shift simulation failed as route-6's first one had, because
+e1385d0 has no ICGx4 model, and the other project checks passed.
+
+Run signoff-11: route-8, release 1.1 in one go
+----------------------------------------------
+
+``make signoff NUM_CORES=12`` from a clean clone of commit 80daee5, which
+holds route-6's views, with build/ empty, built route-8 and ran the whole
+sign-off and the project's checks in 72 minutes (23:21 to 00:33), with
+the end of route-7's run and a CI run beside it at first.
+It exited 0.
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sdu: 29 passed; not applicable: lock, frozen, antenna,
+     levels, faults
+   figures: setup_slack_ns=0.021802 hold_slack_ns=0.010596 power_mw=208.55
+     wire_length_um=4.3586e+05
+
+The record check compared with release 1.0's runs/signoff.csv and found
+every figure within 2%.
+The project's checks on route-8 all pass: the four-state check, the SLVT
+share, the scan chain trace, the scan shift simulation (every chain
+shifts its pattern through), the scan checks on faulty copies, the views
+test (15) and the clock check:
+
+.. code-block:: text
+
+   mode    corner clock      sinks  insert ps  limit  skew ps  limit  verdict
+   func_a  slow  clk_core    8177      344.0    350     51.1     80  ok
+   func_a  slow  clk_cfg      247      387.8    420     36.7     80  ok
+   func_a  fast  clk_core    8177      213.6    350     45.9     80  ok
+   func_a  fast  clk_cfg      247      219.3    420     23.8     80  ok
+   func_b  slow  clk_core    8177      344.5    350     51.1     80  ok
+   func_b  slow  clk_cfg      247      388.3    420     36.7     80  ok
+   func_b  fast  clk_core    8177      214.2    350     45.9     80  ok
+   func_b  fast  clk_cfg      247      219.8    420     23.8     80  ok
+   func_a slow clk_cfg against clk_core: medians 357.1 and 318.5 ps (+38.6), clk_cfg earliest +7.1 ps after clk_core latest
+   func_a fast clk_cfg against clk_core: medians 201.8 and 187.0 ps (+14.8), clk_cfg earliest -18.1 ps after clk_core latest
+   clock_tree: PASS
+
+Run signoff-12: the record of route-8
+-------------------------------------
+
+``signoff run signoff/sdu.toml --record -j 8`` on route-8, in the same
+clone, started when signoff-11 reached the project's checks.
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sdu: 28 passed; not applicable: lock, frozen, antenna,
+     levels, faults, record
+
+runs/signoff.csv now holds route-8's figures: setup +21.8 ps, hold
++10.6 ps, 208.554 mW, 435,858 um of wire and 9,472.32 um2 of cells.
+The lock check had nothing to compare, since the clone lay outside the
+project's folder.

@@ -12,26 +12,31 @@ of about 64,000 synthesized cells and 24 SRAM macros.
 
 ![Routed design](runs/sdu_routed.png)
 
-The picture is the routed design of run route-5 (RTL 44c8935, commit
-c655b1e): the delay banks along the south-west, the FFT's regfiles upright
+The picture is the routed design of run route-6, which route-8 repeats to
+the byte: the delay banks along the south-west, the FFT's regfiles upright
 along both long edges, the four reorder macros at the east end facing
 west, and the registers coloured by unit over the filled rows. The placed
 design is in runs/sdu_placed.png.
 
-**Release 1.0 is commit c971ca0.** Its database is route-5, which
-`make signoff NUM_CORES=12` built in one go from a clean clone of commit
-c655b1e with build/ empty (run signoff-6). That run's sign-off passed 29
-checks and failed only rebuilt, because the committed views were still
-those of an earlier database. With the views of route-5 committed, the
-whole sign-off on the same database ends in **SIGNOFF PASS** (run
-signoff-7, with `--record`), and `signoff run --release` gives
-SIGNOFF PASS as well (run signoff-8). The project's own checks on route-5 pass
-except one: clk_cfg's insertion at SS is 436.0 ps against its 420 ps
-cap, which signoff/pending carries with its cause and three attempts, so
-the design is not signed off in full. Release notes: doc/release_notes.rst.
-Every figure below comes from route-5 and runs signoff-6 and signoff-7 on
-commit c655b1e unless a row names another run; the runs are recorded in
-[runs/](runs/README.rst).
+**Release 1.1 is the commit whose message begins "Release 1.1".** Its flow, constraints and views
+are those of commit 80daee5, from a clean checkout of which
+`make signoff NUM_CORES=12` built the database route-8 in one go with
+build/ empty and ended with every check of the sign-off and every project
+check passing (run signoff-11). The views in that commit came from route-6,
+and route-8 rebuilt them exactly: its final DEF, netlist and SPEF equal
+those of route-6 and of route-7, a clean build of the commit before
+(runs/routing.rst). On route-8, `signoff run signoff/sdu.toml --record`
+gives **SIGNOFF PASS** (run signoff-12), and `--release` runs once on a
+clean checkout of the release commit (run signoff-13). clk_cfg's insertion at SS is now 387.8 ps in func_a and
+388.3 ps in func_b against 420, and signoff/pending is empty. The release
+commit adds the sign-off's record, the run records and the documents.
+Release notes: doc/release_notes.rst. Every figure below comes from
+route-8 and its runs, or from route-6 where a row says so, on the flow of
+commit 80daee5; the runs are recorded in [runs/](runs/README.rst).
+
+Release 1.0 (commit c971ca0) signed off the database route-5, but a
+second `make signoff` from its commit did not rebuild that database, so
+its own views failed the rebuilt check there (design review F17).
 
 ## RTL freeze
 
@@ -48,44 +53,48 @@ from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame cadence (`bench_frame_cycles`) | 1,024 cycles | 1,024 | signoff-6 bench |
-| Shortest clk_core phase (`bench_clk_min_phase_ps`) | at least 444 ps | 444 ps | signoff-6 bench |
-| Clock switch (`bench_clk_switch_cycles`) | at most 7 slow cycles | 4.53 | signoff-6 bench |
-| Coverage, lines and branches | 90% | 99.66%, 99.53% | signoff-6 coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff-6 mutants |
-| Cells | 63,986 synthesized (RTL 44c8935), by unit in the specification, section Size | 63,962 synthesized; 73,503 placed cells in the final database, taps, fill and spares included | signoff-6 |
+| Frame cadence (`bench_frame_cycles`) | 1,024 cycles | 1,024 | signoff-11 bench |
+| Shortest clk_core phase (`bench_clk_min_phase_ps`) | at least 444 ps | 444 ps | signoff-11 bench |
+| Clock switch (`bench_clk_switch_cycles`) | at most 7 slow cycles | 4.53 | signoff-11 bench |
+| Coverage, lines and branches | 90% | 99.66%, 99.53% | signoff-11 coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff-11 mutants |
+| Cells | 63,986 synthesized (RTL 44c8935), by unit in the specification, section Size | 63,962 synthesized; 71,828 placed cells in the final database, taps, fill and spares included | signoff-11 |
 | Utilization before the tree | 52% | 51.8% | grt-7 and ci-2 |
-| SLVT share | at most 25% | 4.5% placed (ci-2), 4.0% final | route-5 |
-| Scan chains | 4, at most 3,000 flops | 2,099, 2,098, 2,098, 2,098; traced and shift-simulated on the final netlist | route-5 |
-| Global-route overflow | none, platform derates | none, 541,460 um | grt-8 |
-| Detailed routing markers | none | 0 after iteration 6 and after the ECO; 431,801 um, 688,984 vias | route-5 |
-| DRC (kit deck) and LVS | clean | no marker outside the classes that stock blocks break too; LVS passes | signoff-6 |
-| Setup, every mode, SS and FF, extracted | slack 0 | +22.9 ps worst (func_a, SS) | signoff-6 |
-| Hold, every mode, SS and FF, extracted | slack 0 | +9.1 ps worst (FF) | signoff-6 |
-| clk_core insertion / skew at SS, func_a and func_b | 350 / 80 ps | 340.1 / 49.8 and 342.6 / 49.8 ps | route-5, final SPEF |
-| clk_cfg insertion at SS | 420 ps | 436.0 and 438.5 ps (pending) | route-5, final SPEF |
-| Insertion and skew at FF | 350 / 420 / 80 ps | clk_core 211.5 / 45.2 and 214.2 / 45.2, clk_cfg 245.8 and 248.5 ps | route-5, final SPEF |
-| Clock slew at register pins, TT | 60 ps | 54.0 ps (the divider) | signoff-6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | signoff-6 electrical |
-| Static drop per rail | at most 2.5% | VDD 2.38% at a 32x46 regfile, VSS 1.94% (estimate: typical-only macro power) | signoff-6 |
-| Power (workload, func_a) | | 208.9 mW at TT (estimate: typical-only macro views) | signoff-6 |
-| CI time | aim 20 minutes | 17.2 minutes, 9 passed, 0 failed, on the release commit c971ca0 | ci-3 |
+| SLVT share | at most 25% | 4.5% placed (ci-2), 4.1% final | route-6 |
+| Scan chains | 4, at most 3,000 flops | 2,099, 2,098, 2,098, 2,098, ordered by clock leaf (539 of 8,389 hops cross leaves); traced and shift-simulated on the final netlist | route-8 |
+| Hold buffers | | 6,161 (7,733 in release 1.0), 744 of them on scan hops | route-6 |
+| Global-route overflow | none, platform derates | none, 544,656 um | route-6 |
+| Detailed routing markers | none | 0 after iteration 8; 435,858 um, 688,330 vias | route-8 |
+| Repeatable build | the same database from the same commit | final DEF, netlist and SPEF equal in route-6, route-7 and route-8; rebuilt passes | signoff-11 |
+| DRC (kit deck) and LVS | clean | no marker outside the classes that stock blocks break too; LVS passes | signoff-11 |
+| Setup, every mode, SS and FF, extracted | slack 0 | +21.8 ps worst (func_a, SS) | signoff-11 |
+| Hold, every mode, SS and FF, extracted | slack 0 | +10.6 ps worst (FF); +34.7 ps in shift at SS with the slow scan edges | signoff-11 |
+| clk_core insertion / skew at SS, func_a and func_b | 350 / 80 ps | 344.0 / 51.1 and 344.5 / 51.1 ps | route-8, final SPEF |
+| clk_cfg insertion / skew at SS, func_a and func_b | 420 / 80 ps | 387.8 / 36.7 and 388.3 / 36.7 ps | route-8, final SPEF |
+| Insertion and skew at FF | 350 / 420 / 80 ps | clk_core 213.6 / 45.9 and 214.2 / 45.9, clk_cfg 219.3 / 23.8 and 219.8 / 23.8 ps | route-8, final SPEF |
+| Clock slew at register pins, TT | 60 ps | 59.7 ps (the divider, 0.3 ps of margin) | signoff-11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | signoff-11 electrical |
+| Static drop per rail | at most 2.5% | VDD 2.38% at a 32x46 regfile, VSS 1.94% (estimate: typical-only macro power) | signoff-11 |
+| Power (workload, func_a) | | 208.6 mW at TT (estimate: typical-only macro views) | signoff-11 |
+| Power (workload, func_b) | | 194.6 mW at TT (estimate: typical-only macro views) | route-6, `make risks` |
+| CI time | aim 20 minutes | 10.5 minutes, 9 passed, 0 failed, on 80daee5 (the release's flow inputs) | ci-4 |
 
 ## Status
 
 Closed: the specification and interface (doc/), the reference model and
 the self-checking bench, the whole RTL at full size, the constraints for
-func_a, func_b and shift, the third floorplan with every macro upright and
-the reorder macros at the east end, the flow to GDS with an ECO after
-detailed routing, the hand-off views (views/, `make views`), the known
-risks (doc/risks.rst) and the integration notes (doc/integration.rst).
-Every check of the sign-off passes on route-5 (run signoff-7).
+func_a, func_b and shift (shift with the test controller's slow edges),
+the third floorplan with every macro upright and the reorder macros at
+the east end, the flow to GDS with clk_cfg's tree built by the flow, scan
+chains ordered by clock leaf and the ECO ahead of a single detailed route,
+the hand-off views (views/, `make views`), the known risks
+(doc/risks.rst) and the integration notes (doc/integration.rst). Every
+check of the sign-off and every project check passes on route-8.
 
 Open:
 
-- clk_cfg's insertion is 436.0 ps (func_a) and 438.5 ps (func_b) at SS against 420 ps (the project's
-  clock check; signoff/pending). clk_core meets its caps, and both
-  clocks meet the skew cap.
+- The clock slew at the divider's clock pin is 59.7 ps at TT against 60,
+  the thinnest margin of the release (doc/risks.rst).
 - No ATPG or fault-coverage run was made (no such tool is on this
   machine).
 
@@ -103,12 +112,14 @@ memory and traced, and the sign-off's early run. It ends with a line
 `make signoff` builds the design from the checkout to GDS, writes the
 hand-off views, runs the whole sign-off command, then the project's own
 checks on the final database: the four-state check, the SLVT share, clock
-insertion and skew on the final SPEF in both functional modes at SS and FF,
+insertion, skew and the offset between clk_core and clk_cfg on the final
+SPEF in both functional modes at SS and FF,
 the scan chain trace, the scan shift simulation against the stitch's own
 chain lengths, the scan checks on faulty copies, and the test of the views
 in a small top. The design is one flat level, so flat timing across a
 hierarchy does not apply. `make risks` prints the known-risk figures of
-doc/risks.rst from the final database and a sign-off run folder.
+doc/risks.rst from the final database and a sign-off run folder, with the
+power of func_a and func_b from a gate-level run of the workload.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `final`, `gds`, `views`, `check-views`, `timing-grt`, `picture`,
@@ -129,7 +140,7 @@ end, Verilator 5, Icarus Verilog 13, KLayout, and Python 3 with NumPy.
 | model/ | bit-exact reference model and the generator of the bench cases |
 | tb/, tests/ | the self-checking bench, its cases, the four-state check, the scan checks and the views test |
 | constraints/ | SDC for func_a, func_b and shift |
-| flow/ | ORFS settings and the Tcl for floorplan, power grid, scan, spare cells, clock tree, routing, ECO, views and checks |
+| flow/ | ORFS settings and the Tcl for floorplan, power grid, scan, spare cells, clock tree, clk_cfg's tree, scan order by clock leaf, the ECO ahead of detailed routing, views and checks |
 | scripts/ | project checks that the sign-off does not make, the risk report and the CI script |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | views/ | generated hand-off views: LEF abstract, Liberty and standalone SDC per mode and corner, pin table |
