@@ -6,8 +6,9 @@ Release 1.1 is the design database of run route-8, which
 commit 80daee5 with build/ empty (RTL 44c8935, unchanged since release
 1.0).
 That commit holds the views of route-6, and route-8 rebuilt them exactly.
-The release commit, named in the README, adds the sign-off's record of
-route-8, the run records and the documents, and changes no flow input.
+The release commit f4d91c7, named in the README, adds the sign-off's
+record of route-8, the run records and the documents, and changes no flow
+input.
 
 What changed
 ------------
@@ -61,8 +62,9 @@ Sign-off verdict
        wrote runs/signoff.csv, and lock, since the clone lay outside the
        project's folder
    * - signoff-13
-     - ``signoff run signoff/sdu.toml --release`` on route-8, once
-     - run once on a clean checkout of the release commit
+     - ``signoff run signoff/sdu.toml --release`` on route-8, once, from a
+       clean checkout of the release commit f4d91c7
+     - SIGNOFF PASS: 30 checks pass, lock, rebuilt and record among them
 
 The project's own checks on route-8 ran within run signoff-11 and pass:
 the four-state check, the SLVT share, the clock check, the scan chain
@@ -160,8 +162,9 @@ CI
 --
 
 CI runs ``make ci`` on a clean clone with an empty HOME.
-On commit 80daee5, whose flow inputs the release keeps, it passed in
-10.5 minutes, 9 steps passed and none failed (run ci-4).
+On the release commit f4d91c7 it passed in 11.2 minutes, 9 steps passed
+and none failed (run ci-5), and on 80daee5, whose flow inputs the release
+keeps, in 10.5 minutes (run ci-4).
 
 Release 1.0
 ===========

@@ -551,3 +551,25 @@ by hand.
      - SIGNOFF PASS, 28 pass (lock not applicable outside the project's
        folder); wrote runs/signoff.csv
      - signoff.rst
+   * - signoff-13
+     - 44c8935
+     - ``signoff run --release`` on route-8, once, from a clean checkout of
+       the release commit f4d91c7
+     - +21.8
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean
+     - SIGNOFF PASS, 30 pass, lock, rebuilt and record among them
+     - signoff.rst
+   * - ci-5
+     - 44c8935
+     - ``.ci/run`` on a clean clone of the release commit f4d91c7, empty
+       HOME, beside signoff-13
+     -
+     -
+     -
+     -
+     -
+     - 9 passed, 0 failed, 11.2 min
+     - ci.rst

@@ -125,3 +125,22 @@ route-8:
 
 The new split of the driving cells between the shared and the mode
 constraints passes the placed constraints check of every mode.
+
+Run ci-5: release 1.1
+---------------------
+
+``.ci/run`` on a clean clone of the release commit f4d91c7 with an empty
+HOME passed in 11.2 minutes (00:42:19 to 00:53:32), beside run signoff-13:
+
+.. code-block:: text
+
+   === flow: PASS (560 s)
+   === cases: PASS (2 s)
+   === xcheck: PASS (2 s)
+   === function: PASS (140 s)
+   === sdc: PASS (33 s)
+   === placed: PASS (72 s)
+   === vt: PASS (1 s)
+   === scan: PASS (3 s)
+   === early: PASS (113 s)
+   ci: 9 passed, 0 failed

@@ -380,3 +380,20 @@ runs/signoff.csv now holds route-8's figures: setup +21.8 ps, hold
 +10.6 ps, 208.554 mW, 435,858 um of wire and 9,472.32 um2 of cells.
 The lock check had nothing to compare, since the clone lay outside the
 project's folder.
+
+Run signoff-13: release 1.1
+---------------------------
+
+``signoff run signoff/sdu.toml --release -j 8`` ran once on route-8 from a
+clean checkout of the release commit f4d91c7 beside the project's folder,
+whose build/ named route-8's build.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      14 of 14 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sdu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check of the sign-off passes on route-8 with the release bars, and
+nothing stands in signoff/pending.

@@ -18,7 +18,7 @@ along both long edges, the four reorder macros at the east end facing
 west, and the registers coloured by unit over the filled rows. The placed
 design is in runs/sdu_placed.png.
 
-**Release 1.1 is the commit whose message begins "Release 1.1".** Its flow, constraints and views
+**Release 1.1 is commit f4d91c7.** Its flow, constraints and views
 are those of commit 80daee5, from a clean checkout of which
 `make signoff NUM_CORES=12` built the database route-8 in one go with
 build/ empty and ended with every check of the sign-off and every project
@@ -26,10 +26,12 @@ check passing (run signoff-11). The views in that commit came from route-6,
 and route-8 rebuilt them exactly: its final DEF, netlist and SPEF equal
 those of route-6 and of route-7, a clean build of the commit before
 (runs/routing.rst). On route-8, `signoff run signoff/sdu.toml --record`
-gives **SIGNOFF PASS** (run signoff-12), and `--release` runs once on a
-clean checkout of the release commit (run signoff-13). clk_cfg's insertion at SS is now 387.8 ps in func_a and
+gives **SIGNOFF PASS** (run signoff-12), and `--release`, run once on a
+clean checkout of the release commit with route-8, gives **SIGNOFF PASS**
+with 30 checks passing (run signoff-13). clk_cfg's insertion at SS is now 387.8 ps in func_a and
 388.3 ps in func_b against 420, and signoff/pending is empty. The release
-commit adds the sign-off's record, the run records and the documents.
+commit adds the sign-off's record, the run records and the documents, and
+the commit after it records signoff-13 and CI.
 Release notes: doc/release_notes.rst. Every figure below comes from
 route-8 and its runs, or from route-6 where a row says so, on the flow of
 commit 80daee5; the runs are recorded in [runs/](runs/README.rst).
@@ -77,7 +79,7 @@ from a report, a review or a failing test.
 | Static drop per rail | at most 2.5% | VDD 2.38% at a 32x46 regfile, VSS 1.94% (estimate: typical-only macro power) | signoff-11 |
 | Power (workload, func_a) | | 208.6 mW at TT (estimate: typical-only macro views) | signoff-11 |
 | Power (workload, func_b) | | 194.6 mW at TT (estimate: typical-only macro views) | route-6, `make risks` |
-| CI time | aim 20 minutes | 10.5 minutes, 9 passed, 0 failed, on 80daee5 (the release's flow inputs) | ci-4 |
+| CI time | aim 20 minutes | 11.2 minutes, 9 passed, 0 failed, on the release commit f4d91c7 | ci-5 |
 
 ## Status
 
