@@ -1183,6 +1183,12 @@ functional modes alike.
      - none (synchronized inside)
      - bounded by set_max_delay
 
+Inputs are driven by a BUFx2 and clocks by a BUFx8, and every output drives
+5 fF.
+In shift the test controller's driver stands behind the chip's test
+routing, taken as 150 fF at scan_clk and 40 fF at scan_en and each
+scan_in, which gives edges of about 240 ps at the pins at SS.
+
 The clock tree runs from a trunk at the north middle to both ends.
 Insertion may not exceed 350 ps on clk_core and 420 ps on clk_cfg, and skew
 must stay within 80 ps, in both functional modes at both corners.
