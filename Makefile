@@ -245,7 +245,9 @@ check-vt-final: gds
 	SDU_ODB=$(RESULTS)/6_final.odb timeout 900 openroad -exit -no_splash -threads 4 scripts/vt_share.tcl
 
 check-clock-final: gds
-	scripts/clock_tree.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	mkdir -p build/checks
+	scripts/clock_tree.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef | tee build/checks/clock_tree.txt; \
+		exit $${PIPESTATUS[0]}
 
 scan-shift: gds
 	tests/scan/run_scan_shift.sh $(RESULTS)/6_final.odb $(LOGS)/4_1_cts.log
@@ -255,13 +257,148 @@ check-scan-faults: gds
 	tests/scan/run_scan_faults.sh $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb $(LOGS)/4_1_cts.log
 
 # The whole sign-off from a clean checkout: the flow to GDS, the command on
-# every check, then the project's own checks; every part runs and any miss fails.
+# every check, then the project's own checks, for release 1.1 and then for the
+# ECO of release 1.2; every part runs and any miss fails.
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory -j3 views || status=1; \
 	signoff run signoff/sdu.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k check-xprop check-vt-final check-clock-final check-scan scan-shift check-scan-faults check-views || status=1; \
+	$(MAKE) --no-print-directory -j2 eco-synth eco-final || status=1; \
+	$(MAKE) --no-print-directory -k eco-timing eco-compare eco-views || status=1; \
+	signoff run signoff/sdu_eco.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k eco-check-cases eco-checks || status=1; \
 	exit $$status
+
+# Release 1.2: spectra saturated to [-7, 7] as a metal-only ECO on release
+# 1.1's final database. eco/release-1.2.patch holds the RTL, model, cases and
+# bench of release 1.2 and is applied to a copy of the tree; the tree itself
+# stays release 1.1.
+.PHONY: eco eco-tree eco-synth eco-route eco-final eco-timing eco-compare eco-views \
+	eco-check-cases eco-checks eco-bench-release11 eco-signoff
+ECO_DIR      = build/eco
+ECO_TREE     = $(ECO_DIR)/tree
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sdu/eco
+ECO_WORK     = $(ECO_DIR)/work
+ECO_SYNTH    = $(ECO_DIR)/synth/results/asap7/sdu/base/1_2_yosys.v
+# The ECO routes with one thread, so that each run routes alike.
+ECO_THREADS  = 1
+# four parts of four bit nets and four gate outputs, and the tie nets of at
+# most four spare groups
+ECO_NETS_MAX = 36
+ECO_SESSION = SDU_ECO_OUT=$(ECO_WORK) SDU_ECO_THREADS=$(ECO_THREADS) \
+	TECH_LEF="$(shell $(ORFS) print-TECH_LEF | sed 's/^[A-Z_]*: //')" \
+	SC_LEF="$(shell $(ORFS) print-SC_LEF | sed 's/^[A-Z_]*: //')" \
+	ADDITIONAL_LEFS="$(shell $(ORFS) print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"
+
+# the patched copy, and its design descriptions for sign-off
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(ECO_TREE)
+	patch -d $(ECO_TREE) -p1 -s --no-backup-if-mismatch < eco/release-1.2.patch
+	python3 scripts/eco_design.py $(ECO_TREE) > $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py $(ECO_TREE) --rtl-from-root > $(ECO_DIR)/design_release11.json
+
+# the committed cases of the patched copy are what its generator gives
+eco-check-cases: eco-tree
+	cd $(ECO_TREE) && python3 model/check_model.py
+	rm -rf $(ECO_DIR)/cases
+	cd $(ECO_TREE) && python3 model/gen_cases.py --out $(CURDIR)/$(ECO_DIR)/cases >/dev/null
+	diff -r -q $(ECO_TREE)/tests/cases $(ECO_DIR)/cases --exclude=README
+
+# the patched RTL's own synthesis, for the equivalence check
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(CURDIR)/$(ECO_DIR)/synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+		VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_TREE)/rtl/*.sv | sort | tr '\n' ' ')" synth
+
+# Spare gates wired in on release 1.1's final database, the touched nets
+# routed with every other net held, and the routes copied back
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco_saturation.tcl
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK) $(ECO_RESULTS)
+	@start=$$SECONDS; \
+	for step in edit route splice; do \
+		$(ECO_SESSION) SDU_ECO_STEP=$$step SDU_ECO_START=$(RESULTS)/6_final.odb SDU_ECO_DB=$@ \
+			timeout 3600 openroad -exit -no_splash -threads $(ECO_THREADS) flow/eco_saturation.tcl \
+			> $(ECO_WORK)/$$step.log 2>&1; \
+		if ! grep -q "^eco_saturation: $$step done" $(ECO_WORK)/$$step.log; then \
+			grep -E '^eco_saturation: FAIL|^\[ERROR|^Error' $(ECO_WORK)/$$step.log | head -5; \
+			echo "eco: $$step failed, see $(ECO_WORK)/$$step.log"; rm -f $@; exit 1; \
+		fi; \
+		grep "^eco_saturation: $$step done" $(ECO_WORK)/$$step.log; \
+	done; \
+	echo "eco: edit, route and splice in $$((SECONDS - start)) s" | tee $(ECO_WORK)/time.txt
+	@if grep -q violation $(ECO_WORK)/route_drc.rpt 2>/dev/null; then echo "eco: routing markers left"; rm -f $@; exit 1; fi
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+
+# final report (extraction, netlist, DEF) and GDS of the ECO, as the flow
+# writes release 1.1's, then the checksum list of DEF, netlist and SPEF
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	mkdir -p $(ECO_DIR)/views/out
+	cd $(ECO_RESULTS) && { sha256sum 6_final.def 6_final.v; \
+		grep -v '^\*DATE' 6_final.spef | sha256sum | sed 's/-$$/6_final.spef without its *DATE line/'; } \
+		> $(CURDIR)/$(ECO_DIR)/views/out/checksums.txt
+	cat $(ECO_DIR)/views/out/checksums.txt
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+# slack at the result registers before and after, slew and load at every
+# tapped driver and spare gate
+eco-timing: $(ECO_RESULTS)/6_final.odb
+	SDU_LIBS_SS="$(VIEW_LIBS_ss)" SDU_LIBS_FF="$(VIEW_LIBS_ff)" scripts/eco_timing.sh \
+		$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.odb \
+		$(ECO_RESULTS)/6_final.spef $(ECO_WORK) $(ECO_DIR)/timing | tee $(ECO_DIR)/timing.txt; \
+		exit $${PIPESTATUS[0]}
+
+# only the ECO's nets differ from release 1.1, and no clock net
+eco-compare: $(ECO_RESULTS)/6_final.odb
+	python3 scripts/eco_compare.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+		$(ECO_WORK)/touched_nets.txt --max-nets $(ECO_NETS_MAX) | tee $(ECO_DIR)/compare.txt; \
+		exit $${PIPESTATUS[0]}
+
+eco-views: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -j3 views VIEWS_FROM=$(ECO_RESULTS) VIEWS_OUT=$(ECO_DIR)/views/out
+
+eco: eco-final eco-synth eco-timing eco-compare eco-views
+
+# the project's checks on the ECO's database; its clock figures must equal
+# release 1.1's, since no clock net changes
+eco-checks:
+	status=0; \
+	SDU_CHECK_OUT=$(ECO_DIR)/checks/xcheck tests/xcheck/run_xcheck.sh $(ECO_TREE)/rtl/rotator_lane.sv || status=1; \
+	SDU_ODB=$(ECO_RESULTS)/6_final.odb timeout 900 openroad -exit -no_splash -threads 4 scripts/vt_share.tcl || status=1; \
+	SDU_CHECK_OUT=$(ECO_DIR)/checks/clock_tree scripts/clock_tree.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+		| tee $(ECO_DIR)/checks/clock_tree.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	if diff <(grep -v '^clock_tree:' build/checks/clock_tree.txt) <(grep -v '^clock_tree:' $(ECO_DIR)/checks/clock_tree.txt); then \
+		echo "eco clock figures: equal to release 1.1's"; else echo "eco clock figures: FAIL, they differ from release 1.1's"; status=1; fi; \
+	SDU_ODB=$(ECO_RESULTS)/6_final.odb timeout 900 openroad -exit -no_splash -threads 4 scripts/scan_chains.tcl || status=1; \
+	SDU_SCAN_OUT=$(ECO_DIR)/checks/scan tests/scan/run_scan_shift.sh $(ECO_RESULTS)/6_final.odb $(LOGS)/4_1_cts.log || status=1; \
+	SDU_SCAN_OUT=$(ECO_DIR)/checks/scan_faults tests/scan/run_scan_faults.sh $(ECO_RESULTS)/6_final.odb \
+		$(RESULTS)/3_place.odb $(LOGS)/4_1_cts.log || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_FROM=$(ECO_RESULTS) VIEWS_OUT=$(ECO_DIR)/views/out VIEWS_DIR=eco/views || status=1; \
+	exit $$status
+
+# The patched bench on release 1.1's RTL and final netlist: it must fail.
+eco-bench-release11: eco-tree
+	signoff run signoff/sdu_eco.toml --only bench,gatesim -j $(NUM_CORES) --out $(ECO_DIR)/signoff_release11 \
+		-D design=$(ECO_DIR)/design_release11.json -D odb=$(RESULTS)/6_final.odb \
+		| tee $(ECO_DIR)/bench_release11.txt; \
+	if grep -q '^SIGNOFF FAIL' $(ECO_DIR)/bench_release11.txt \
+		&& grep -q 'symmetric' $(ECO_DIR)/bench_release11.txt; then \
+		echo "eco-bench-release11: PASS, the release 1.2 bench fails on release 1.1"; \
+	else echo "eco-bench-release11: FAIL, the release 1.2 bench did not fail on release 1.1"; exit 1; fi
+
+eco-signoff: eco
+	signoff run signoff/sdu_eco.toml -j $(NUM_CORES)
 
 # the README's test command
 ci:

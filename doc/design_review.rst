@@ -17,6 +17,11 @@ A reading of release 1.0 gave F17 to F21, and the plan's revision for
 release 1.1 three more cases (R9, R12 and R13) that apply to the flow-only
 clk_cfg tree that was built. Its other cases (R10, R11 and R14) concern
 clk_cfg as a gated branch of clk_core, which was not needed.
+The plan's revision for release 1.2, which saturates the spectrum to
+[-7, 7] with a metal-only change on release 1.1's database, gave four more
+(R15 to R18).
+R18 corrects the reason given for that change, and R15 to R17 name the ECO
+runs and checks that must pass before release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +382,57 @@ clk_cfg as a gated branch of clk_core, which was not needed.
        the BUFx12f beside the OR, and no wire saving is claimed.
      - stage-by-stage clk_cfg table in runs/clock_tree.rst (route-5 and
        route-6)
+   * - R15
+     - The netlist, SPEF and GDS are not committed, so every later
+       ``make signoff`` runs the ECO's incremental route again. A route that
+       differs from the checked runs, as release 1.0's did, changes the
+       SPEF, the figures and the GDS, and no check fails, because the ECO
+       leaves the port views nearly as they were.
+     - medium
+     - The ECO routes only its own nets at a pinned thread count (one, if
+       two runs at more threads differ) and leaves every other net as
+       routed. The flow writes a checksum list of the ECO's final DEF,
+       netlist and SPEF (without the SPEF's date line), which is committed
+       beside the ECO's views and compared by the rebuilt check. Two ECO
+       runs from one start database and one clean build must agree before
+       release.
+     - ECO runs eco-1 and eco-2 from route-8's database and the clean
+       build route-9 give equal checksums; rebuilt check of the ECO
+       configuration (sdu_eco)
+   * - R16
+     - The plan's go/no-go test timed only the bit-0 path. Each part sends
+       bits 3, 2 and 1 and the old bit 0 to a spare group and one net back,
+       up to four long nets a part, and the taps load the drivers of bits
+       1 to 3, which settle last out of the shifter and range check. A
+       group holds only seven NAND2, so four parts of one polarity need two
+       groups.
+     - medium
+     - The change is wired and routed in a copy first. All sixteen result
+       D pins are timed at SS in func_a and func_b with the copy's
+       parasitics, and slew and capacitance are checked at every tapped
+       driver and spare gate. A miss is reported with its figures, and new
+       cells beside the registers, with no start cell moved, are then the
+       fallback.
+     - trial ECO route eco-1: slack at the sixteen result D pins before
+       and after, slew and capacitance at each tapped driver and spare
+       gate; sign-off slack and electrical checks of sdu_eco
+   * - R17
+     - A wider rule on the divider's clock net would move every clk_cfg
+       edge against clk_core. Earlier edges take hold from the clk_cfg to
+       clk_core paths (+10.6 ps worst at FF), later ones add insertion, and
+       a metal-only change has no cell to mend either. The sign-off's
+       frozen clock_tree key keeps the tree's cells but does not see a
+       rerouted clock net.
+     - medium
+     - No clock net changes in release 1.2, and the ECO route leaves every
+       clock net as routed. The divider's 0.3 ps slew margin at TT stays
+       listed as open.
+     - frozen check of sdu_eco with clock_tree kept; project clock check
+       on the ECO database equal to release 1.1's
+   * - R18
+     - The plan gave the reason for the symmetric range backwards. With
+       levels -8 to 7 it is the positive side that clips harder, which
+       gives the output a negative mean.
+     - low
+     - The reason is given the right way round.
+     - the specification, section Rotator and requantization

@@ -85,7 +85,8 @@ Ports
      - out
      - 16
      - clk_core
-     - two 4-bit complex channels, see Output order in the specification
+     - two 4-bit complex channels, see Output order in the specification,
+       each part in two's complement with the range given below
    * - spec_valid
      - out
      - 1
@@ -156,6 +157,25 @@ Ports
      - 32, 2
      - clk_cfg
      - read data and response
+
+Each 4-bit part of ``spec_data`` (both lanes, real and imaginary) is a
+two's complement number, and its range depends on the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Range of each part
+     - Code 1000 (-8)
+   * - 1.1
+     - [-8, 7]
+     - sent
+   * - 1.2
+     - [-7, 7]
+     - never sent, and -7 goes where release 1.1 sends -8
+
+The specification, section Rotator and requantization, gives the rounding
+and saturation and the reason for the change.
 
 The AXI4-Lite protection signals are not used, and the chip ties them off
 outside the unit.

@@ -340,8 +340,43 @@ With P = phi\ :sub:`k`\ [31:22], quadrant Q = P[9:8] and index i = P[7:0]:
      - -t[255-i]
 
 Y.re = X.re cos - X.im sin and Y.im = X.re sin + X.im cos, exact.
-Each part of the output is sat\ :sub:`4`\ ((Y + h) >> sh) with
-h = 2\ :sup:`sh-1` for sh > 0 and h = 0 for sh = 0, saturated to [-8, 7].
+Each part is rounded and shifted to r = (Y + h) >> sh, with
+h = 2\ :sup:`sh-1` for sh > 0 and h = 0 for sh = 0, and then saturated to
+4 bits.
+The saturation range depends on the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Each part sent
+     - Range
+     - Codes sent
+   * - 1.1
+     - sat\ :sub:`4`\ (r)
+     - [-8, 7]
+     - all 16
+   * - 1.2
+     - max(sat\ :sub:`4`\ (r), -7)
+     - [-7, 7]
+     - all but 1000
+
+In release 1.2 every result that release 1.1 sends as -8 is sent as -7,
+whether r lay below -8 and was saturated or was exactly -8, and every other
+result is the same.
+For example, r = -9 and r = -8 both give -8 in release 1.1 and -7 in
+release 1.2, while r = 9 gives 7 in both.
+In two's complement only bit 0 changes, from 1000 to 1001.
+Rounding, latency and output order are the same in both releases, and
+``spec_data`` is still zero for invalid frames and during reset.
+
+The cross-multiply array needs each part symmetric about zero.
+With the levels -8 to 7, a strong channel clips at 7 on its positive side
+and at -8 on its negative side, so it is the positive side that clips
+harder, and the output gets a negative mean.
+The product of two stations' streams then carries that offset as a false
+correlation.
+Release 1.2 clips both sides at 7 to remove it.
 
 Output order
 ------------

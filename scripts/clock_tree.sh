@@ -20,7 +20,7 @@ if [ -n "$SDU_SPEF" ] && [ ! -f "$SDU_SPEF" ]; then
 fi
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-out=build/checks/clock_tree
+out=${SDU_CHECK_OUT:-build/checks/clock_tree}
 mkdir -p "$out"
 failed=0
 table=""

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/checks/xcheck
+out=${SDU_CHECK_OUT:-build/checks/xcheck}
 mkdir -p "$out"
 
 for tool in iverilog vvp timeout; do
