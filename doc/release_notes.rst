@@ -1,3 +1,50 @@
+Release 1.2
+===========
+
+Release 1.2 sends each 4-bit part of the spectrum saturated to [-7, 7]
+instead of [-8, 7]: code 1000 is never sent, and every result that release
+1.1 sends as -8 is sent as -7 (the specification, section Rotator and
+requantization).
+It is made as a metal-only ECO on release 1.1's final database: sixteen
+spare gates of the floorplan's spare groups are taken off their tie nets
+and wired onto the four bit-0 result registers, and only the nets so
+touched are routed again.
+No cell is added, removed, moved or resized, and no clock net changes.
+The release 1.1 RTL, flow, constraints and views stand as they were;
+``eco/release-1.2.patch`` holds the RTL, model, cases and bench of release
+1.2, and ``make signoff`` builds release 1.1, signs it off, then applies
+the patch and the ECO and signs off the ECO with ``signoff/sdu_eco.toml``.
+
+
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Result
+   * - ``saturate`` in the rotator lane clips at -7, the model clips at -7,
+       and the cases are generated again (patch).
+     - The cross-multiply array needs each part symmetric (design review
+       R18 corrects the reason).
+     - The bench passes on the patched RTL and on the ECO's final netlist,
+       and fails on release 1.1's RTL and final netlist.
+   * - A directed bench run (symmetric) and an always-on check that code
+       1000 is never sent.
+     - The change must be seen at both lanes, both parts, sh = 0 and
+       sh > 0, by saturation and in range.
+     - symmetric fails on release 1.1 (eco-bench-release11).
+   * - ``flow/eco_saturation.tcl`` wires four spare gates a part, routes the
+       34 touched nets with every other net held, and copies the routes
+       back.
+     - A metal-only change on the released database (R15 to R17).
+     - 34 nets rerouted against a bound of 36, every clock net as routed.
+
+
+
 Release 1.1
 ===========
 

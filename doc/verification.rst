@@ -165,7 +165,45 @@ The findings R1 to R8 are those of the design review.
 R4, R5 and R6 concern the floorplan, the port budgets and the power grid,
 and are covered by the placement checks and sign-off, not by the bench.
 
-All nine runs together simulate about 156,000 clk_core cycles, in about
+Release 1.2
+-----------
+
+The bench, model and cases of release 1.2 stand in ``eco/release-1.2.patch``,
+which ``make eco-tree`` applies to a copy of the tree.
+The model clips each part to [-7, 7], and every case's expected output is
+generated again from it, so each existing run checks the new range.
+The bench also fails any cycle in which ``spec_valid`` is high and a 4-bit
+part of ``spec_data`` is 1000, in every run.
+One run is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 12 22
+
+   * - Run
+     - Coverage
+     - Review
+     - Figures
+   * - symmetric
+     - twelve frame slots, seven of them valid with sh = 0, 0, 1, 2, 6, 6
+       and 0, each next to a slot with valid low whose output must stay
+       zero; in every valid frame each part reaches -8 by saturation and
+       exactly in range (for sh > 0 also through the rounding tie
+       Y + h = -8 x 2\ :sup:`sh`), on both lanes, real and imaginary, so
+       that each part carries code 1001 and never 1000
+     -
+     -
+
+``make eco-bench-release11`` runs this bench on release 1.1's RTL and on its
+final netlist: symmetric fails on both, as every other run does, since their
+expected words changed.
+On the patched copy the sign-off's coverage reaches 99.66% of lines and
+99.53% of branches, and its mutants 29 of 30 and 17 of 20, the same as
+release 1.1; no mutant of that draw falls in the new saturation.
+Two mutants of the saturation made by hand (1001 back to 1000, and the
+in-range test for -8 removed) were both caught by symmetric.
+
+All nine runs of release 1.1 together simulate about 156,000 clk_core cycles, in about
 three seconds.
 
 Readings of the specification

@@ -149,6 +149,96 @@ proc eco_circuit {polarity} {
     eco_fail "no circuit of five gates for polarity $polarity"
 }
 
+# routes of nets in a DEF, and their copy into a database
+proc eco_def_entries {path names} {
+    set wanted {}
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set entries {}
+    set file [open $path]
+    set section 0
+    set current ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set section 1
+            continue
+        }
+        if {!$section} {
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^    - (\S+)} $line -> name]} {
+            set current [expr {[dict exists $wanted $name] ? $name : ""}]
+        }
+        if {$current ne ""} {
+            dict append entries $current "$line\n"
+        }
+    }
+    close $file
+    return $entries
+}
+
+proc eco_routing {entry} {
+    set start [string first "+ ROUTED" $entry]
+    if {$start < 0} {
+        return ""
+    }
+    return [string trim [string range $entry $start end]]
+}
+
+proc eco_encode {block tech net routing} {
+    set tokens [regexp -all -inline {\S+} $routing]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set index 2
+    set layer ""
+    set x ""
+    set y ""
+    while {$index < [llength $tokens]} {
+        set token [lindex $tokens $index]
+        if {$token eq ";"} {
+            break
+        } elseif {$token eq "NEW"} {
+            set layer ""
+            incr index
+            continue
+        } elseif {$layer eq "" && [$tech findLayer $token] ne "NULL"} {
+            set layer [$tech findLayer $token]
+            $encoder newPath $layer ROUTED
+        } elseif {$token eq "("} {
+            set close [lsearch -start $index $tokens ")"]
+            set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
+            if {[lindex $values 0] ne "*"} {
+                set x [lindex $values 0]
+            }
+            if {[lindex $values 1] ne "*"} {
+                set y [lindex $values 1]
+            }
+            if {[llength $values] == 3} {
+                $encoder addPoint $x $y [lindex $values 2]
+            } else {
+                $encoder addPoint $x $y
+            }
+            set index $close
+        } elseif {$token eq "RECT"} {
+            lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
+            $encoder addRect $x1 $y1 $x2 $y2
+            set index [expr {$index + 6}]
+        } elseif {[$tech findVia $token] ne "NULL"} {
+            $encoder addTechVia [$tech findVia $token]
+        } elseif {[$block findVia $token] ne "NULL"} {
+            $encoder addVia [$block findVia $token]
+        } else {
+            eco_fail "[$net getName]: cannot copy routing token $token"
+        }
+        incr index
+    }
+    $encoder end
+}
+
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 
 # edit
@@ -217,6 +307,12 @@ if {$step eq "edit"} {
         eco_fail "no spare group between 350 and 410 um"
     }
 
+    # spare gates whose pins an earlier round could not reach by the rules
+    set avoid {}
+    if {[file exists $out/avoid.txt]} {
+        set avoid [eco_read_list $out/avoid.txt]
+    }
+
     set record {}
     set touched {}
     set used {}
@@ -255,7 +351,7 @@ if {$step eq "edit"} {
             lassign [lindex $entry 1] name net x y cells
             set free {}
             foreach inst $cells {
-                if {[lsearch -exact $used $inst] >= 0} {
+                if {[lsearch -exact $used $inst] >= 0 || [lsearch -exact $avoid [$inst getName]] >= 0} {
                     continue
                 }
                 lassign [$inst getLocation] ix iy
@@ -347,16 +443,94 @@ if {$step eq "edit"} {
 
 # route
 if {$step eq "route"} {
-    foreach lef $lefs {
+    # Held nets are special here, and the router holds special wiring to its
+    # spacing rules but not to the corner-to-corner rule. The scratch copy of
+    # the technology therefore asks that corner spacing of shapes that do not
+    # run alongside each other (a run of under 1 nm).
+    set corner {M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040}
+    set file [open $::env(TECH_LEF)]
+    set text [read $file]
+    close $file
+    set layers {}
+    set layer ""
+    foreach line [split $text "\n"] {
+        regexp {^LAYER (\S+)} $line -> layer
+        if {[regexp {^ *SPACINGTABLE} $line]} {
+            lappend layers $layer
+        }
+    }
+    set lines {}
+    set layer ""
+    set tables 0
+    set inside 0
+    foreach line [split $text "\n"] {
+        regexp {^LAYER (\S+)} $line -> layer
+        if {![dict exists $corner $layer]} {
+            lappend lines $line
+            continue
+        }
+        set value [dict get $corner $layer]
+        if {[lsearch -exact $layers $layer] < 0 && [regexp {^ *SPACING ([0-9.]+) ;} $line -> spacing]} {
+            lappend lines " SPACINGTABLE"
+            lappend lines "  PARALLELRUNLENGTH 0.000 0.001"
+            lappend lines "  WIDTH 0.000 $value $spacing ;"
+            incr tables
+            continue
+        }
+        if {[regexp {^ *SPACINGTABLE} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^ *PARALLELRUNLENGTH 0.0 *$} $line]} {
+            set line " PARALLELRUNLENGTH 0.0 0.001"
+        } elseif {$inside && [regexp {^ *WIDTH ([0-9.]+) ([0-9.]+)( ;)?$} $line -> width spacing end]} {
+            set line " WIDTH $width [expr {max($spacing, $value)}] $spacing$end"
+            if {$end ne ""} {
+                set inside 0
+                incr tables
+            }
+        }
+        lappend lines $line
+    }
+    if {$tables != [dict size $corner]} {
+        eco_fail "$tables of [dict size $corner] layers given a corner spacing table"
+    }
+    set file [open $out/tech_scratch.lef w]
+    puts -nonewline $file [join $lines "\n"]
+    close $file
+    foreach lef [concat $out/tech_scratch.lef [lrange $lefs 1 end]] {
         read_lef $lef
     }
     read_def $out/eco_edit.def
     set block [ord::get_db_block]
     set touched [lsort [eco_read_list $out/touched_nets.txt]]
 
+    # The path iterator leaves out the routes' patches (RECT), so they are
+    # read from the DEF.
+    set patches {}
+    set file [open $out/eco_edit.def]
+    set section 0
+    set name ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set section 1
+        } elseif {[regexp {^END NETS} $line]} {
+            break
+        } elseif {$section && [regexp {^    - (\S+)} $line -> name]} {
+        } elseif {$section && [regexp {RECT} $line]} {
+            if {![regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+                    $line -> layer x y dx1 dy1 dx2 dy2]} {
+                eco_fail "cannot read the patch of $name: $line"
+            }
+            dict lappend patches $name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        }
+    }
+    close $file
+
     # Every other net becomes special with its shapes as special wires, so
     # that neither router moves it.
+    set tech [ord::get_db_tech]
     set held 0
+    set patched 0
     foreach net [$block getNets] {
         if {[lsearch -exact -sorted $touched [$net getName]] >= 0 || [$net isSpecial]} {
             continue
@@ -384,111 +558,59 @@ if {$step eq "route"} {
                     }
                 }
             }
+            if {[dict exists $patches [$net getName]]} {
+                foreach patch [dict get $patches [$net getName]] {
+                    lassign $patch layer x1 y1 x2 y2
+                    odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+                    incr patched
+                }
+            }
             odb::dbWire_destroy $wire
         }
         $net setSpecial
         incr held
     }
-    puts "eco_saturation: $held nets held as special"
+    puts "eco_saturation: $held nets held as special, with $patched patches"
+
+    # The router holds special wiring to its spacing rules but not to the
+    # corner-to-corner rules, so a corner that an earlier round left too
+    # close becomes an obstruction on its layer.
+    set keepouts 0
+    if {[file exists $out/keepouts.txt]} {
+        foreach line [eco_read_list $out/keepouts.txt] {
+            lassign $line layer x1 y1 x2 y2
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {$x1 - 10}] [expr {$y1 - 10}] [expr {$x2 + 10}] [expr {$y2 + 10}]
+            incr keepouts
+        }
+    }
+    puts "eco_saturation: $keepouts keep-outs from earlier rounds"
 
     set_thread_count $threads
     set_routing_layers -signal M2-M7
     global_route -verbose
-    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+    # experiment: nets named in regular.txt go back to regular wiring after
+    # the global route, without guides
+    if {[file exists $out/regular.txt]} {
+        set names [eco_read_list $out/regular.txt]
+        set entries [eco_def_entries $out/eco_edit.def $names]
+        foreach name $names {
+            set net [$block findNet $name]
+            foreach swire [$net getSWires] {
+                odb::dbSWire_destroy $swire
+            }
+            $net clearSpecial
+            eco_encode $block $tech $net [eco_routing [dict get $entries $name]]
+        }
+        puts "eco_saturation: [llength $names] nets back to regular wiring"
+    }
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 20 -verbose 1
     write_def $out/eco_route.def
     puts "eco_saturation: route done"
 }
 
 # splice
-proc eco_def_entries {path names} {
-    set wanted {}
-    foreach name $names {
-        dict set wanted $name 1
-    }
-    set entries {}
-    set file [open $path]
-    set section 0
-    set current ""
-    while {[gets $file line] >= 0} {
-        if {[regexp {^NETS } $line]} {
-            set section 1
-            continue
-        }
-        if {!$section} {
-            continue
-        }
-        if {[regexp {^END NETS} $line]} {
-            break
-        }
-        if {[regexp {^    - (\S+)} $line -> name]} {
-            set current [expr {[dict exists $wanted $name] ? $name : ""}]
-        }
-        if {$current ne ""} {
-            dict append entries $current "$line\n"
-        }
-    }
-    close $file
-    return $entries
-}
-
-proc eco_routing {entry} {
-    set start [string first "+ ROUTED" $entry]
-    if {$start < 0} {
-        return ""
-    }
-    return [string trim [string range $entry $start end]]
-}
-
-proc eco_encode {block tech net routing} {
-    set tokens [regexp -all -inline {\S+} $routing]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $net]
-    set index 2
-    set layer ""
-    set x ""
-    set y ""
-    while {$index < [llength $tokens]} {
-        set token [lindex $tokens $index]
-        if {$token eq ";"} {
-            break
-        } elseif {$token eq "NEW"} {
-            set layer ""
-            incr index
-            continue
-        } elseif {$layer eq "" && [$tech findLayer $token] ne "NULL"} {
-            set layer [$tech findLayer $token]
-            $encoder newPath $layer ROUTED
-        } elseif {$token eq "("} {
-            set close [lsearch -start $index $tokens ")"]
-            set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
-            if {[lindex $values 0] ne "*"} {
-                set x [lindex $values 0]
-            }
-            if {[lindex $values 1] ne "*"} {
-                set y [lindex $values 1]
-            }
-            if {[llength $values] == 3} {
-                $encoder addPoint $x $y [lindex $values 2]
-            } else {
-                $encoder addPoint $x $y
-            }
-            set index $close
-        } elseif {$token eq "RECT"} {
-            lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
-            $encoder addRect $x1 $y1 $x2 $y2
-            set index [expr {$index + 6}]
-        } elseif {[$tech findVia $token] ne "NULL"} {
-            $encoder addTechVia [$tech findVia $token]
-        } elseif {[$block findVia $token] ne "NULL"} {
-            $encoder addVia [$block findVia $token]
-        } else {
-            eco_fail "[$net getName]: cannot copy routing token $token"
-        }
-        incr index
-    }
-    $encoder end
-}
-
 if {$step eq "splice"} {
     read_db $out/eco_edit.odb
     set block [ord::get_db_block]
@@ -515,6 +637,72 @@ if {$step eq "splice"} {
             eco_fail "net $name differs from its route after the copy"
         }
     }
+    # the sign-off's routing rules around the touched nets, every net regular
+    set dbu [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach name $touched {
+        foreach {- x y} [regexp -all -inline {\( (-?\d+) (-?\d+)} [eco_routing [dict get $routed $name]]] {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set x1 [tcl::mathfunc::min {*}$xs]
+    set x2 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::min {*}$ys]
+    set y2 [tcl::mathfunc::max {*}$ys]
+    set margin [expr {3 * $dbu}]
+    set region [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    set spares {}
+    foreach line [eco_read_list $out/edit.rpt] {
+        if {[regexp {^spare (\S+) } $line -> name]} {
+            lappend spares [$block findInst $name]
+        }
+    }
+    $block setMaxRoutingLayer [$tech getRoutingLayerCount]
+    drt::check_drc -box $region -output_file $out/check_drc.rpt -marker_name eco
+    set file [open $out/check_drc.rpt]
+    set markers {}
+    set type ""
+    set nets {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set nets {}
+        } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+            set nets [regsub -all {net:} $sources {}]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                $line -> bx1 by1 bx2 by2 layer]} {
+            set ours 0
+            foreach net $nets {
+                if {[lsearch -exact $touched $net] >= 0} {
+                    set ours 1
+                }
+            }
+            if {$ours} {
+                set mx1 [expr {round($bx1 * $dbu)}]
+                set my1 [expr {round($by1 * $dbu)}]
+                set mx2 [expr {round($bx2 * $dbu)}]
+                set my2 [expr {round($by2 * $dbu)}]
+                set cell -
+                foreach inst $spares {
+                    set box [$inst getBBox]
+                    if {$mx2 >= [$box xMin] - 100 && $mx1 <= [$box xMax] + 100 \
+                            && $my2 >= [$box yMin] - 100 && $my1 <= [$box yMax] + 100} {
+                        set cell [$inst getName]
+                    }
+                }
+                lappend markers [format "%s %d %d %d %d %s %s: %s" $layer $mx1 $my1 $mx2 $my2 $cell \
+                    [regsub -all { } $type _] $nets]
+            }
+        }
+    }
+    close $file
+    eco_write_list $out/markers.txt $markers
+    puts "eco_saturation: [llength $markers] rule markers on the touched nets"
+    foreach marker $markers {
+        puts "eco_saturation: marker $marker"
+    }
+
     write_db $::env(SDU_ECO_DB)
     puts "eco_saturation: splice done, [llength $touched] nets copied"
 }

@@ -1,7 +1,8 @@
 # Layout picture of the placed design, registers coloured by unit
 # Registers keep their RTL names, so they show where each unit lies; the
 # unnamed logic between them is grey.
-# Usage: openroad -python -exit flow/picture.py [database] [image]
+# Usage: openroad -python -exit flow/picture.py [database] [image] [eco]
+# With eco the spare gates that drive a net are ringed.
 import os
 import struct
 import sys
@@ -15,6 +16,7 @@ flow_dir = os.path.dirname(os.path.abspath(__file__))
 odb_file = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
     flow_dir, "..", "build", "flow", "results", "asap7", "sdu", "base", "3_place.odb")
 image_file = sys.argv[2] if len(sys.argv) > 2 else os.path.join(flow_dir, "..", "runs", "sdu_placed.png")
+mark_eco = "eco" in sys.argv[3:]
 um_per_pixel = 0.25
 
 # colours
@@ -32,6 +34,7 @@ palette = {
     "u_clock": (255, 255, 90),
     "logic": (105, 105, 118),
     "physical": (70, 70, 85),
+    "eco": (255, 255, 255),
 }
 names = list(palette)
 
@@ -68,6 +71,24 @@ for inst in block.getInsts():
     else:
         unit = inst.getName().split(".")[0]
         fill(inst.getBBox(), unit if unit in palette else "logic")
+# spare gates in use, each in a ring 6 um across
+eco_cells = 0
+if mark_eco:
+    ring = int(3.0 / um_per_pixel)
+    for inst in block.getInsts():
+        output = inst.findITerm("Y")
+        if not inst.getName().startswith("spare_") or output is None or output.getNet() is None:
+            continue
+        box = inst.getBBox()
+        x = int((box.xMin() + box.xMax()) / 2 / dbu / um_per_pixel)
+        y = int((box.yMin() + box.yMax()) / 2 / dbu / um_per_pixel)
+        x0, x1 = max(0, x - ring), min(width - 1, x + ring)
+        y0, y1 = max(0, y - ring), min(height - 1, y + ring)
+        canvas[y0:y1 + 1, [x0, x1]] = names.index("eco")
+        canvas[[y0, y1], x0:x1 + 1] = names.index("eco")
+        eco_cells += 1
+    print(f"picture: {eco_cells} spare gates in use")
+
 for bterm in block.getBTerms():
     if bterm.getSigType() != "SIGNAL":
         continue

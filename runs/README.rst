@@ -573,3 +573,28 @@ by hand.
      -
      - 9 passed, 0 failed, 11.2 min
      - ci.rst
+   * - eco-1
+     - release 1.1 RTL, patch of release 1.2
+     - ``make eco`` on route-6's final database (equal to route-8's), the
+       ECO of flow/eco_saturation.tcl at one thread
+     - +50.9 worst result D pin (func_a, SS; +185.4 there before)
+     -
+     - +50.0 at the result D pins (FF)
+     -
+     - 0 router markers, 0 rule markers on the touched nets after two
+       rounds
+     - 16 spare gates, 34 nets rerouted, no cell added, removed, moved or
+       resized; checksums 5741a1b9 (DEF), 21fed784 (netlist), 7d028442
+       (SPEF)
+     - eco.rst
+   * - eco-2, eco-3
+     - as eco-1
+     - ``make eco-final`` in two clean clones on the same start database,
+       side by side with eco-1
+     -
+     -
+     -
+     -
+     - as eco-1
+     - checksums equal to eco-1's
+     - eco.rst

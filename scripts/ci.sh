@@ -3,12 +3,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The flow keeps the Makefile's 8 threads, and the function tests take the
-# other cores meanwhile. The early run times every mode and corner side by
-# side, so it keeps 8 jobs after the flow (185 s against 384 s at 4).
+# The flow keeps the Makefile's 8 threads, and the function tests of the two
+# releases share the other cores meanwhile. The early run times every mode and
+# corner side by side, so it keeps 8 jobs after the flow (185 s against 384 s
+# at 4).
 cores=${CI_CORES:-15}
 flow_cores=8
-test_jobs=$((cores - flow_cores > 2 ? cores - flow_cores : 2))
+test_jobs=$(((cores - flow_cores) / 2 > 2 ? (cores - flow_cores) / 2 : 2))
 early_jobs=$((cores > 8 ? 8 : cores))
 
 passed=0
@@ -72,9 +73,10 @@ not_run() {
 
 # sign-off verdicts: PARTIAL is the best a partial run can give
 signoff_step() {
-    local log=$1
-    shift
-    signoff run signoff/sdu.toml "$@" 2>&1 | tee "$log"
+    local config=$1
+    local log=$2
+    shift 2
+    signoff run "$config" "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] && grep -qE "^SIGNOFF (PARTIAL|PASS|OPEN)" "$log"
 }
@@ -84,7 +86,16 @@ mkdir -p build/ci
 # function tests beside the flow
 start_step cases make --no-print-directory check-cases
 start_step xcheck make --no-print-directory check-xprop
-start_step function signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants -j "$test_jobs" --out build/signoff/ci-function
+start_step function signoff_step signoff/sdu.toml build/ci/function.log --only lock,design,bench,coverage,mutants -j "$test_jobs" --out build/signoff/ci-function
+
+# release 1.2 on the patched copy: its cases, then the function checks of
+# its own configuration
+eco_function() {
+    make --no-print-directory eco-check-cases &&
+        signoff_step signoff/sdu_eco.toml build/ci/eco-function.log --only lock,design,bench,coverage,mutants \
+            -j "$test_jobs" --out build/signoff/ci-eco-function
+}
+start_step eco-function eco_function
 
 # Synthesis through placement. The reports that ORFS writes at each stage
 # are left out: nothing in CI reads them, and the placed database is the
@@ -92,7 +103,7 @@ start_step function signoff_step build/ci/function.log --only lock,design,bench,
 step flow make --no-print-directory place ORFS_ARGS=SKIP_REPORT_METRICS=1
 flow_status=$?
 
-collect cases xcheck function
+collect cases xcheck function eco-function
 
 # Checks of the placed design, side by side. With -o place none of them
 # goes back into the flow, where three makes at once would each rewrite the
@@ -103,7 +114,7 @@ if [ "$flow_status" -eq 0 ]; then
     start_step placed make --no-print-directory -o place check-placed
     start_step vt make --no-print-directory -o place check-vt
     start_step scan make --no-print-directory -o place check-scan-placed
-    start_step early signoff_step build/ci/early.log --early "$placed" -j "$early_jobs" --out build/signoff/ci-early
+    start_step early signoff_step signoff/sdu.toml build/ci/early.log --early "$placed" -j "$early_jobs" --out build/signoff/ci-early
     collect sdc placed vt scan early
 else
     for name in sdc placed vt scan early; do

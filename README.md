@@ -16,7 +16,10 @@ The picture is the routed design of run route-6, which route-8 repeats to
 the byte: the delay banks along the south-west, the FFT's regfiles upright
 along both long edges, the four reorder macros at the east end facing
 west, and the registers coloured by unit over the filled rows. The placed
-design is in runs/sdu_placed.png.
+design is in runs/sdu_placed.png, and runs/sdu_eco.png rings the sixteen
+spare gates that release 1.2 takes into use.
+
+Release 1.2 (the symmetric spectrum range as a metal-only ECO on release 1.1) is being signed off; doc/release_notes.rst and runs/eco.rst describe it.
 
 **Release 1.1 is commit f4d91c7.** Its flow, constraints and views
 are those of commit 80daee5, from a clean checkout of which
@@ -28,13 +31,11 @@ those of route-6 and of route-7, a clean build of the commit before
 (runs/routing.rst). On route-8, `signoff run signoff/sdu.toml --record`
 gives **SIGNOFF PASS** (run signoff-12), and `--release`, run once on a
 clean checkout of the release commit with route-8, gives **SIGNOFF PASS**
-with 30 checks passing (run signoff-13). clk_cfg's insertion at SS is now 387.8 ps in func_a and
-388.3 ps in func_b against 420, and signoff/pending is empty. The release
-commit adds the sign-off's record, the run records and the documents, and
-the commit after it records signoff-13 and CI.
-Release notes: doc/release_notes.rst. Every figure below comes from
-route-8 and its runs, or from route-6 where a row says so, on the flow of
-commit 80daee5; the runs are recorded in [runs/](runs/README.rst).
+with 30 checks passing (run signoff-13). clk_cfg's insertion at SS is 387.8 ps in func_a and
+388.3 ps in func_b against 420.
+Release notes: doc/release_notes.rst. Every release 1.1 figure below comes
+from route-8 and its runs, or from route-6 where a row says so, on the flow
+of commit 80daee5; the runs are recorded in [runs/](runs/README.rst).
 
 Release 1.0 (commit c971ca0) signed off the database route-5, but a
 second `make signoff` from its commit did not rebuild that database, so
@@ -105,15 +106,18 @@ Open:
 The test command is `make ci`. It regenerates the bench cases from the
 reference model and compares them with the committed ones, runs the
 four-state check in Icarus and the sign-off's function checks (lock, design,
-bench, coverage, mutants) beside the flow through placement, then checks
+bench, coverage, mutants) beside the flow through placement, does the same
+for release 1.2 on the patched copy (its cases against its generator, and
+the function checks of signoff/sdu_eco.toml), then checks
 the placed design side by side: the constraints of each mode, the
 floorplan and scan targets, the SLVT share, the scan chains stitched in
 memory and traced, and the sign-off's early run. It ends with a line
 `ci: N passed, N failed`.
 
-`make signoff` builds the design from the checkout to GDS, writes the
+`make signoff` builds release 1.1 from the checkout to GDS, writes the
 hand-off views, runs the whole sign-off command, then the project's own
-checks on the final database: the four-state check, the SLVT share, clock
+checks on the final database, and then does the same for release 1.2 (see
+below): the four-state check, the SLVT share, clock
 insertion, skew and the offset between clk_core and clk_cfg on the final
 SPEF in both functional modes at SS and FF,
 the scan chain trace, the scan shift simulation against the stitch's own
@@ -122,6 +126,23 @@ in a small top. The design is one flat level, so flat timing across a
 hierarchy does not apply. `make risks` prints the known-risk figures of
 doc/risks.rst from the final database and a sign-off run folder, with the
 power of func_a and func_b from a gate-level run of the workload.
+
+For release 1.2, `make signoff` goes on with `make eco-tree` (a copy of
+the tree in build/eco/tree with eco/release-1.2.patch applied),
+`eco-synth` (the patched RTL's own synthesis, for the equivalence check),
+`eco-final` (the ECO of flow/eco_saturation.tcl on release 1.1's final
+database, its final report and GDS, and the checksum list of its final
+DEF, netlist and SPEF), `eco-timing` (slack at the sixteen result D pins
+before and after, slew and load at every tapped driver and spare gate),
+`eco-compare` (only the ECO's nets differ from release 1.1's DEF, no clock
+net among them) and `eco-views`, then runs `signoff run
+signoff/sdu_eco.toml`, and ends with `eco-check-cases` and `eco-checks`:
+the same project checks on the ECO's database, whose clock figures must
+equal release 1.1's. `make eco-bench-release11` runs the release 1.2 bench
+on release 1.1's RTL and final netlist, where it must fail. Either release
+is built from a clean checkout of the release 1.2 commit: `make signoff`
+builds both, `make gds` and `signoff run signoff/sdu.toml` release 1.1
+alone.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `final`, `gds`, `views`, `check-views`, `timing-grt`, `picture`,
@@ -142,8 +163,9 @@ end, Verilator 5, Icarus Verilog 13, KLayout, and Python 3 with NumPy.
 | model/ | bit-exact reference model and the generator of the bench cases |
 | tb/, tests/ | the self-checking bench, its cases, the four-state check, the scan checks and the views test |
 | constraints/ | SDC for func_a, func_b and shift |
-| flow/ | ORFS settings and the Tcl for floorplan, power grid, scan, spare cells, clock tree, clk_cfg's tree, scan order by clock leaf, the ECO ahead of detailed routing, views and checks |
+| flow/ | ORFS settings and the Tcl for floorplan, power grid, scan, spare cells, clock tree, clk_cfg's tree, scan order by clock leaf, the ECO ahead of detailed routing, the release 1.2 spare-gate ECO, views and checks |
 | scripts/ | project checks that the sign-off does not make, the risk report and the CI script |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| views/ | generated hand-off views: LEF abstract, Liberty and standalone SDC per mode and corner, pin table |
+| views/ | generated hand-off views of release 1.1: LEF abstract, Liberty and standalone SDC per mode and corner, pin table |
+| eco/ | release 1.2: the patch of RTL, model, cases and bench against release 1.1, and the ECO's generated views and checksum list (views/) |
 | runs/ | table of runs, their records and the layout pictures |
