@@ -30,7 +30,43 @@ INV(d0), NOR2(d1, d2), NAND2(d3, that), NAND2(both).
    eco_saturation: spare group 17 at 352.836 45.360, 22 gates
    eco_saturation: part 0 polarity 0 0 0 0 circuit {INV 0} {NOR2 1 2} {NAND2 3 5} {NAND2 4 6}
 
-The spare gates and registers of each part are listed below under Timing.
+The four parts of eco-1 took these gates (x, y in um; group 19 is nearest
+part 0, whose bit-0 register stands at the east end).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bit-0 register (x, y)
+     - INV
+     - NOR2
+     - NAND2
+   * - 0 (lane 0 re)
+     - result[0], 414.9, 4.1
+     - spare_19_invx2_2, 393.1
+     - spare_19_nor2x1_5, 397.2
+     - spare_19_nand2x1_5, 395.6; spare_19_nand2x1_3, 395.9
+   * - 1 (lane 0 im)
+     - result[4], 372.5, 4.3
+     - spare_18_invx2_5, 373.4
+     - spare_18_nor2x1_0, 377.4
+     - spare_18_nand2x1_0, 373.6; spare_18_nand2x1_2, 374.5
+   * - 2 (lane 1 re)
+     - result[0], 372.4, 12.4
+     - spare_18_invx2_1, 374.1
+     - spare_18_nor2x1_2, 378.0
+     - spare_18_nand2x1_4, 374.9; spare_18_nand2x1_5, 375.7
+   * - 3 (lane 1 im)
+     - result[4], 370.5, 3.8
+     - spare_18_invx2_6, 373.2
+     - spare_18_nor2x1_4, 377.5
+     - spare_18_nand2x1_1, 375.1; spare_18_nand2x1_3, 376.0
+
+Every spare gate stands at y = 44.8 or 45.1 um, about 40 um north of the
+registers.
+Group 18 gives twelve gates, six of its seven NAND2 among them.
+The nets routed again are the sixteen D nets, the sixteen gate outputs and
+the tie nets spare_18_low and spare_19_low: 34, against the bound of 36.
 
 Holding every other net
 -----------------------
@@ -54,18 +90,75 @@ sign-off's routing check does.
 A corner that the check finds becomes an obstruction for the next round;
 one that lies on a spare gate's pin takes that gate out of the choice
 instead, since an obstruction there leaves the pin unreachable.
+With the patches and the scratch corner rule, the first round of eco-1
+left one spot, at the pin of spare_18_nand2x1_6:
+
+.. code-block:: text
+
+   eco_saturation: marker M3 377046 44915 377064 44923 spare_18_nand2x1_6 Corner_Spacing: net8639 eco_sat_3_0
+
+The second round took spare_18_nand2x1_3 in its place and ended with no
+marker; the edit, both rounds and the splice took 936 s at one thread.
+Without the scratch corner rule, obstructions and changed gates did not
+converge: three rounds left six markers on other pins.
 
 
 
 Repeatability
 -------------
 
-Three runs of the ECO from the same start database agree; see the table of runs.
+eco-1 ran in the project's build, and eco-2 and eco-3 in two clean clones
+of the same commit on the same start database, side by side at one thread.
+All three wrote the same checksum list:
+
+.. code-block:: text
+
+   5741a1b96bd27377b7ffb27640431a50a5f9f6c7066cdd5c87a8815525a761a4  6_final.def
+   21fed784e54c6f565aca3d3e914b0592b06d27d8e8d186ba3fde94565274f400  6_final.v
+   7d02844246049c19336aa87cb364bae4f433885a1355722e423587a6834a27cf  6_final.spef without its *DATE line
+
+eco/views holds eco-1's views and this list, and the sign-off's rebuilt
+check of sdu_eco compares them with each new build.
+``make eco-compare`` found no component, pin or supply wire changed and
+exactly the 34 ECO nets changed in the final DEF, no clock net among them.
 
 Timing
 ------
 
-The slack table of eco-1 is below.
+``make eco-timing`` times the sixteen result D pins on release 1.1's final
+database and on eco-1's, each with its own SPEF, one mode and corner a
+session (ps).
+
+.. code-block:: text
+
+   part   bit   a ss before    a ss after   b ss before    b ss after   a ff before    a ff after
+   0      0           250.3         120.4         338.0         208.1          58.0          92.3
+   0      1           277.6         248.4         365.2         336.0          46.4          55.4
+   0      2           272.0         241.5         359.6         329.1          55.5          64.1
+   0      3           418.8         382.7         506.5         470.3          65.2          74.5
+   1      0           231.4         126.5         319.0         214.1          59.9          88.6
+   1      1           233.1         209.0         320.8         296.7          59.8          66.2
+   1      2           244.3         221.0         332.0         308.7          65.7          72.5
+   1      3           500.8         470.4         588.5         558.1          39.1          50.0
+   2      0           199.3          60.5         287.0         148.2          47.5          78.5
+   2      1           198.6         182.5         286.2         270.2          47.8          54.1
+   2      2           172.8         148.9         260.5         236.5          51.0          58.2
+   2      3           419.6         395.3         507.3         483.0          61.7          68.7
+   3      0           185.4          50.9         273.1         138.5          65.9         101.9
+   3      1           185.1         159.9         272.8         247.6          68.7          76.5
+   3      2           189.6         169.2         277.2         256.9          64.9          72.8
+   3      3           419.3         389.1         506.9         476.8          55.1          62.8
+
+The worst pin is part 3's bit 0 at +50.9 ps in func_a, which lost 134.5 ps
+to three gate stages and about 80 um of wire; every pin only gains delay,
+and hold at FF improves on all sixteen (worst +50.0 ps).
+The tapped drivers' loads rose from 0.6 to 8.6 fF before to 5.9 to
+11.2 fF after, with slews of 44 to 105 ps at SS, and the spare gates'
+outputs have 17 to 130 ps (the last NAND2 of part 0, which drives 9.6 fF back to the
+east end); the limits are 320 ps and the Liberty capacitances, and no slew
+or capacitance limit is broken anywhere in the design in either mode at
+either corner, before or after.
+The sign-off's own timing of the ECO database stands in the sign-off runs.
 
 What was not checked
 --------------------

@@ -14,17 +14,14 @@ synth = "$synth"
 odb = "$odb"
 gds = "build/flow/results/asap7/sdu/eco/6_final.gds"
 
-# metal only: every cell, pin and clock net of release 1.1 stays as it was
+# Metal only: every cell, pin and clock net of release 1.1 stays as it was.
+# The sixteen spare gates in use stay in place too, so no kept key sees
+# them change, and an except entry for them would match nothing; they are
+# listed in the ECO's run record.
 [frozen]
 start = "build/flow/results/asap7/sdu/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = [
-    "spare_18_invx2_1", "spare_18_invx2_5", "spare_18_invx2_6", "spare_19_invx2_2",
-    "spare_18_nand2x1_0", "spare_18_nand2x1_1", "spare_18_nand2x1_2", "spare_18_nand2x1_4",
-    "spare_18_nand2x1_3", "spare_18_nand2x1_5", "spare_19_nand2x1_3", "spare_19_nand2x1_5",
-    "spare_18_nor2x1_0", "spare_18_nor2x1_2", "spare_18_nor2x1_4", "spare_19_nor2x1_5",
-]
-reason = "release 1.2 changes the logic of the four bit-0 result registers with spare gates and metal alone: the sixteen spare gates above leave their group's tie net for the result nets where they stand, so logic and netlist differ by design and equiv and rtl cover them"
+reason = "release 1.2 changes the logic of the four bit-0 result registers with spare gates and metal alone: sixteen spare gates leave their group's tie net for the result nets where they stand, so logic and netlist differ by design and equiv and rtl cover them"
 
 [[goal]]
 figure = "cells_added"
