@@ -17,6 +17,13 @@ the patch and the ECO and signs off the ECO with ``signoff/sdu_eco.toml``.
 
 
 
+The ECO's database of run eco-1, built by ``make eco`` on route-6's final
+database (equal to route-8's) with the flow of commit efe8503, is signed
+off by ``signoff run signoff/sdu_eco.toml --record`` (run signoff-14,
+SIGNOFF PASS, 30 checks).
+Runs eco-2 and eco-3 from the same start database wrote the same checksum
+list, which eco/views holds with eco-1's views.
+
 What changed
 ------------
 
@@ -42,6 +49,41 @@ What changed
        back.
      - A metal-only change on the released database (R15 to R17).
      - 34 nets rerouted against a bound of 36, every clock net as routed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+     - Run
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 34 (at most 36)
+     - signoff-14
+   * - slack at the sixteen result D pins, SS
+     - +50.9 ps worst in func_a (part 3 bit 0, +185.4 ps before), +134.5 ps
+       in func_b; hold +50.0 ps worst at FF
+     - eco-1
+   * - setup and hold, every mode, SS and FF
+     - +21.8 ps and +10.6 ps, as release 1.1
+     - signoff-14
+   * - clock insertion and skew
+     - equal to release 1.1's; no clock net changed
+     - eco-1
+   * - bench, gate simulation
+     - 15 of 15, 20 of 20; symmetric fails on release 1.1
+     - signoff-14, eco-bench-r11
+   * - coverage, mutants
+     - 99.66% and 99.53%; 29 of 30 and 17 of 20
+     - signoff-14
+   * - drop, power (estimates: typical-only macro views)
+     - 2.38%, 208.6 mW at TT in func_a
+     - signoff-14
+
+Open: the divider's clock slew (59.7 ps at TT against 60) stays the
+thinnest margin; no ATPG has been run.
 
 
 

@@ -7,8 +7,10 @@ func_a unless the row says otherwise; figures that involve the SRAM macros
 rest on their typical-only views and are estimates.
 The records beside this table give the cause and the fix.
 runs/signoff.csv holds the sign-off's main figures for its record check; it
-is written by ``signoff run signoff/sdu.toml --record`` (run signoff-3), not
-by hand.
+is written by ``signoff run signoff/sdu.toml --record`` (run signoff-12) and
+``signoff run signoff/sdu_eco.toml --record`` (run signoff-14), not by hand.
+Its first column names the configuration, and each configuration's
+--record writes its own rows and leaves the other's as they are.
 
 .. list-table::
    :header-rows: 1
@@ -597,4 +599,44 @@ by hand.
      -
      - as eco-1
      - checksums equal to eco-1's
+     - eco.rst
+   * - signoff-eco-trial
+     - release 1.1 RTL, patch of release 1.2
+     - ``signoff run signoff/sdu_eco.toml`` on the first ECO trial (route
+       step without patches or the scratch corner rule)
+     - +21.8
+     - 0.0
+     - +10.6 at FF
+     -
+     - 11 routing markers on ECO nets (corner spacing and end of line),
+       one kit-deck marker (M3.S.6)
+     - SIGNOFF FAIL: routing and drc, and the bench, which read release
+       1.1's cases (fixed by the bench copy that reads the tree's cases);
+       frozen 7 of 7
+     - eco.rst
+   * - eco-bench-r11
+     - release 1.1 RTL and route-6's final netlist
+     - ``make eco-bench-release11``: the release 1.2 bench and cases on
+       release 1.1
+     -
+     -
+     -
+     -
+     -
+     - bench and gatesim FAIL, symmetric failing on the RTL and on the
+       final netlist (expected); the target passes
+     - eco.rst
+   * - signoff-14
+     - release 1.1 RTL, patch of release 1.2
+     - ``signoff run signoff/sdu_eco.toml --record`` on eco-1, flow of
+       commit efe8503
+     - +21.8
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean, routing 6 of 6
+     - SIGNOFF PASS, 30 pass: frozen 7 of 7 (34 nets rerouted, no cell
+       added, removed, moved or resized), rebuilt 15 of 15, equiv and rtl
+       on the patched RTL, coverage 99.66% and 99.53%, mutants 29 of 30 and
+       17 of 20; wrote the sdu_eco rows of runs/signoff.csv
      - eco.rst

@@ -160,9 +160,65 @@ or capacitance limit is broken anywhere in the design in either mode at
 either corner, before or after.
 The sign-off's own timing of the ECO database stands in the sign-off runs.
 
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/sdu_eco.toml --record`` on eco-1 (run signoff-14)
+passed 30 checks:
+
+.. code-block:: text
+
+   PASS  rebuilt      15 of 15 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        11 of 11 items passed
+   SIGNOFF PASS sdu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Its figures are release 1.1's where the ECO cannot reach them (setup
++21.8 ps, hold +10.6 ps, clock slew 59.7 ps at TT, drop 2.38%, power
+208.6 mW at TT, estimates where the macros count), and cells_added,
+cells_removed, cells_moved and cells_resized are 0 with 34 nets rerouted.
+The spare gates cannot stand under the frozen table's except list, as the
+issue of the change asked: they stay in place, no kept key sees them
+change, and the sign-off fails an except name that matches no change (it
+did, in the first --record attempt, which was stopped).
+
+``make eco-bench-release11`` (run eco-bench-r11) ran the release 1.2
+bench on release 1.1's RTL and on route-6's final netlist:
+
+.. code-block:: text
+
+   fail run/test=symmetric: BENCH FAIL symmetric: 20 mismatches, first at cycle 3642, after: MISMATCH cycle 3642: spectrum valid 1 frame 1 data 8677, expected 1 1 9677
+   bench:run/test=symmetric fail
+   gatesim:final/test=symmetric fail
+   eco-bench-release11: PASS, the release 1.2 bench fails on release 1.1's RTL and final netlist
+
+The clock check (``scripts/clock_tree.sh``) on eco-1 gives release 1.1's
+insertion and skew to the last figure in both modes at both corners; the
+medians of the clk_cfg-to-clk_core offset move by 0.1 ps at SS
+(318.5 to 318.6 ps for clk_core in func_a), from the coupling of the new
+wires to clock leaf wires beside them, while no clock net's wiring
+changes. ``make eco-checks`` judges the table and prints the offsets
+without judging them.
+
+The project's new checks were each seen to fail on a bad input:
+eco_compare on release 1.1's DEF against itself (ECO nets left as they
+were) and with a bound of 30 (more nets changed than the bound), the
+clock comparison on a table with one insertion changed by 0.1 ps, the
+cases comparison on a case with one changed digit, eco_timing on an edit
+record without registers, the test of eco-bench-release11 on signoff-14's
+report (where symmetric passes, so the test fails), and the splice's rule
+check, whose markers drove the rounds above.
+
 What was not checked
 --------------------
 
 The corner-to-corner rule is checked only over the touched nets' region
 (their routes' extent and 3 um round it); the sign-off's routing check and
 the kit deck cover the whole block.
+The splice's read-back of the copied routes against the router's DEF was
+not seen to fail on a bad input.

@@ -15,3 +15,19 @@ sdu,setup_slack_ns,0.021802
 sdu,synth_cells,63962
 sdu,timed_endpoints,63286
 sdu,wire_length_um,435858
+sdu_eco,bench_clk_min_phase_ps,444
+sdu_eco,bench_clk_switch_cycles,4.53
+sdu_eco,bench_frame_cycles,1024
+sdu_eco,cell_area_um2,9472.32
+sdu_eco,core_area_um2,44291.9
+sdu_eco,die_area_um2,46910
+sdu_eco,excepted_endpoints,108
+sdu_eco,exceptions,37
+sdu_eco,hold_slack_ns,0.010599
+sdu_eco,max_delays_ns,0.888889
+sdu_eco,period_ns,0.888889
+sdu_eco,power_mw,208.572
+sdu_eco,setup_slack_ns,0.021802
+sdu_eco,synth_cells,64498
+sdu_eco,timed_endpoints,63286
+sdu_eco,wire_length_um,436692

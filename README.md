@@ -19,7 +19,26 @@ west, and the registers coloured by unit over the filled rows. The placed
 design is in runs/sdu_placed.png, and runs/sdu_eco.png rings the sixteen
 spare gates that release 1.2 takes into use.
 
-Release 1.2 (the symmetric spectrum range as a metal-only ECO on release 1.1) is being signed off; doc/release_notes.rst and runs/eco.rst describe it.
+**Release 1.2** sends each 4-bit part of the spectrum saturated to
+[-7, 7] instead of [-8, 7] (code 1000 is never sent), and is made as a
+metal-only ECO on release 1.1's final database: sixteen spare gates of the
+floorplan's spare groups, taken off their tie nets, form bit 0 of the four
+parts on the D side of the result registers, and only the 34 nets so
+touched are routed again, with every other net, each clock net among them,
+left as routed. No cell is added, removed, moved or resized. The release
+1.1 RTL, flow and views stand as they were; eco/release-1.2.patch holds
+the RTL, model, cases and bench of release 1.2, signoff/sdu_eco.toml signs
+the ECO off against release 1.1's database, and `make signoff` builds and
+signs off both. On the ECO of run eco-1, `signoff run signoff/sdu_eco.toml --record`
+gives **SIGNOFF PASS** with 30 checks passing (run signoff-14), and two
+more ECO runs from the same start database (eco-2, eco-3) wrote the same
+checksums of the final DEF, netlist and SPEF. Its flow inputs, patch,
+configuration and views are those of commit efe8503, and its figures
+below come from eco-1 and signoff-14 on that flow. A clean one-go
+`make signoff NUM_CORES=12` of efe8503 with build/ empty (run route-9)
+was still running when this commit was made, so `--release` on the ECO's
+configuration has not been run yet, and release 1.2 is not yet named.
+Release notes: doc/release_notes.rst; the ECO's record: runs/eco.rst.
 
 **Release 1.1 is commit f4d91c7.** Its flow, constraints and views
 are those of commit 80daee5, from a clean checkout of which
@@ -80,6 +99,12 @@ from a report, a review or a failing test.
 | Static drop per rail | at most 2.5% | VDD 2.38% at a 32x46 regfile, VSS 1.94% (estimate: typical-only macro power) | signoff-11 |
 | Power (workload, func_a) | | 208.6 mW at TT (estimate: typical-only macro views) | signoff-11 |
 | Power (workload, func_b) | | 194.6 mW at TT (estimate: typical-only macro views) | route-6, `make risks` |
+| Release 1.2: spare gates and nets | no cell added, removed, moved or resized; nets rerouted at most 36 | 16 spare gates from groups 18 and 19; 0 cells added, removed, moved, resized; 34 nets rerouted | signoff-14 frozen and goals |
+| Release 1.2: repeatable ECO | equal checksums from two ECO runs and a clean build | eco-1, eco-2 and eco-3 equal (DEF 5741a1b9, netlist 21fed784, SPEF 7d028442) | eco-1 to eco-3 |
+| Release 1.2: result D pins | slack 0 at SS in func_a and func_b | +50.9 ps worst (func_a, part 3 bit 0, +185.4 before); func_b +134.5; hold +50.0 at FF | eco-1, `make eco-timing` |
+| Release 1.2: bench | release 1.2 bench passes; fails on release 1.1 | 15 of 15 on the patched RTL, gatesim 20 of 20 on the ECO netlist; symmetric fails on release 1.1's RTL and netlist | signoff-14, eco-bench-r11 |
+| Release 1.2: coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.66%, 99.53%; 29 of 30, 17 of 20 | signoff-14 |
+| Release 1.2: clock insertion and skew | equal to release 1.1's | equal in both modes at both corners; offset medians 0.1 ps apart at SS | eco-1, `scripts/clock_tree.sh` |
 | CI time | aim 20 minutes | 11.2 minutes, 9 passed, 0 failed, on the release commit f4d91c7 | ci-5 |
 
 ## Status
@@ -97,7 +122,15 @@ check of the sign-off and every project check passes on route-8.
 Open:
 
 - The clock slew at the divider's clock pin is 59.7 ps at TT against 60,
-  the thinnest margin of the release (doc/risks.rst).
+  the thinnest margin of both releases (doc/risks.rst); release 1.2
+  changes no clock net, so it stays as it was.
+- The ECO's scratch route cannot hold special wiring to the
+  corner-to-corner rule, so the flow emulates it with scratch spacing
+  tables and checks the result with the router's own rule check; a later
+  ECO on another part of the block may need more rounds (runs/eco.rst).
+- The medians of the clk_cfg-to-clk_core offset move by 0.1 ps in the ECO
+  from coupling to the new wires, and the ECO's project check prints them
+  without judging them.
 - No ATPG or fault-coverage run was made (no such tool is on this
   machine).
 
