@@ -640,3 +640,55 @@ Its first column names the configuration, and each configuration's
        on the patched RTL, coverage 99.66% and 99.53%, mutants 29 of 30 and
        17 of 20; wrote the sdu_eco rows of runs/signoff.csv
      - eco.rst
+   * - ci-6
+     - release 1.1 RTL, patch of release 1.2
+     - ``.ci/run`` on a clean clone of 8696562, empty HOME, beside route-9
+       and signoff-15
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed (eco-function among them), 16.0 min
+     - ci.rst
+   * - eco-checks-1
+     - release 1.1 RTL, patch of release 1.2
+     - ``make eco-checks`` on eco-1, flow of efe8503
+     -
+     -
+     -
+     -
+     -
+     - every project check passes on the ECO's database: four-state
+       check on the patched RTL, SLVT 4.1% of 71,828 cells, clock
+       insertion and skew equal to release 1.1's (offsets 0.1 ps apart,
+       not judged), scan trace, scan shift, scan faults, views test 15 of
+       15
+     - eco.rst
+   * - signoff-15
+     - release 1.1 RTL, patch of release 1.2
+     - ``signoff run signoff/sdu_eco.toml --release`` on eco-1, once, from
+       a clean checkout of 8696562
+     - +21.8
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean
+     - SIGNOFF PASS, 31 pass, lock, rebuilt (15 of 15) and record (18 of
+       18) among them
+     - eco.rst
+   * - route-9
+     - release 1.1 RTL, patch of release 1.2
+     - ``make signoff NUM_CORES=12`` from a clean clone of efe8503 with
+       build/ empty
+     - +21.8 (release 1.1 part)
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean
+     - release 1.1 part: SIGNOFF PASS on signoff/sdu.toml, 29 pass,
+       rebuilt 14 of 14 (lock not applicable outside the project's
+       folder); ECO part: two rounds in 950 s, checksums equal to eco-1's;
+       the sdu_eco sign-off and ECO project checks of this run had not
+       finished when its row was written
+     - eco.rst

@@ -144,3 +144,29 @@ HOME passed in 11.2 minutes (00:42:19 to 00:53:32), beside run signoff-13:
    === scan: PASS (3 s)
    === early: PASS (113 s)
    ci: 9 passed, 0 failed
+
+Run ci-6: release 1.2
+---------------------
+
+CI now also applies the release 1.2 patch to a copy of the tree, compares
+its cases with its generator and runs the function checks of
+signoff/sdu_eco.toml (lock, design, bench, coverage, mutants), beside the
+release 1.1 function checks, each with half of the cores that the flow
+leaves.
+``.ci/run`` on a clean clone of 8696562 with an empty HOME passed in
+16.0 minutes, beside the clean build route-9 (12 threads) and the
+``--release`` run signoff-15, so every step ran slower than alone:
+
+.. code-block:: text
+
+   === flow: PASS (830 s)
+   === cases: PASS (3 s)
+   === xcheck: PASS (3 s)
+   === function: PASS (384 s)
+   === eco-function: PASS (390 s)
+   === sdc: PASS (38 s)
+   === placed: PASS (86 s)
+   === vt: PASS (2 s)
+   === scan: PASS (7 s)
+   === early: PASS (132 s)
+   ci: 10 passed, 0 failed

@@ -205,6 +205,12 @@ wires to clock leaf wires beside them, while no clock net's wiring
 changes. ``make eco-checks`` judges the table and prints the offsets
 without judging them.
 
+``make eco-checks`` on eco-1 (run eco-checks-1) passed every project
+check on the ECO's database: the four-state check on the patched RTL, the
+SLVT share (4.1% of 71,828 cells, as release 1.1), the clock check, the
+scan chain trace, the scan shift simulation, the scan checks on faulty
+copies and the views test (15 passed).
+
 The project's new checks were each seen to fail on a bad input:
 eco_compare on release 1.1's DEF against itself (ECO nets left as they
 were) and with a bound of 30 (more nets changed than the bound), the
