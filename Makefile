@@ -376,8 +376,13 @@ eco-compare: $(ECO_RESULTS)/6_final.odb
 		$(ECO_WORK)/touched_nets.txt --max-nets $(ECO_NETS_MAX) | tee $(ECO_DIR)/compare.txt; \
 		exit $${PIPESTATUS[0]}
 
+# write_timing_model gave the ECO's test_mode arcs in either order from two
+# builds of the same database, so the ECO's Liberty views have their arcs
+# sorted. Release 1.1's views keep the writer's order, which its committed
+# views hold.
 eco-views: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -j3 views VIEWS_FROM=$(ECO_RESULTS) VIEWS_OUT=$(ECO_DIR)/views/out
+	for file in $(ECO_DIR)/views/out/sdu_*.lib; do python3 scripts/liberty_arc_order.py $$file || exit 1; done
 
 eco: eco-final eco-synth eco-timing eco-compare eco-views
 

@@ -220,6 +220,40 @@ record without registers, the test of eco-bench-release11 on signoff-14's
 report (where symmetric passes, so the test fails), and the splice's rule
 check, whose markers drove the rounds above.
 
+The clean build route-9
+-----------------------
+
+``make signoff NUM_CORES=12`` from a clean clone of efe8503 with build/
+empty rebuilt release 1.1 to the byte (final DEF and netlist as route-6,
+route-7 and route-8) and signed it off (SIGNOFF PASS, 29 checks, rebuilt
+14 of 14), and every release 1.1 project check passed.
+Its ECO took two rounds (950 s) and wrote eco-1's checksums.
+Its sign-off of sdu_eco failed on two checks:
+
+.. code-block:: text
+
+   FAIL  rebuilt      11 of 15 items passed
+         fail eco/views/sdu_func_a_ss.lib: 6 entries differ from build/eco/views/out/sdu_func_a_ss.lib:
+         sdu/test_mode/timing/related_pin (scan_clk against clk_b), ...
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for sdu_eco: run once with --record, and commit it
+   SIGNOFF FAIL sdu_eco (not signed off): 28 passed; failed: rebuilt, record
+
+The database was the same as eco-1's, but write_timing_model gave the two
+setup arcs of test_mode (against scan_clk and against clk_b) in the other
+order in the four functional Liberty views, with the same values.
+``make eco-views`` now sorts each pin's arcs with
+``scripts/liberty_arc_order.py``, after which route-9's and eco-1's views
+are equal file for file, and eco/views holds the sorted set.
+Release 1.1's views keep the writer's order, which every build so far has
+repeated (route-6 to route-9); sorting them would change the committed
+release 1.1 views.
+The record error is that of the commit: efe8503 came before the sdu_eco
+rows of runs/signoff.csv.
+Every ECO project check of route-9 that had run when this was written
+passed (four-state check, SLVT share, clock check, scan trace, scan shift,
+scan faults, views test).
+
 What was not checked
 --------------------
 
