@@ -17,20 +17,24 @@ the patch and the ECO and signs off the ECO with ``signoff/sdu_eco.toml``.
 
 
 
-Release 1.2 is commit 8696562, whose flow inputs, patch, configuration
-and views are those of commit efe8503.
+Release 1.2 is commit 77f6e52, whose flow inputs, patch and configuration
+are those of commit efe8503, with the ECO's Liberty views' arcs sorted.
 The ECO's database of run eco-1, built by ``make eco`` on route-6's final
 database (equal to route-8's) with that flow, is signed off by
 ``signoff run signoff/sdu_eco.toml --record`` (run signoff-14, SIGNOFF
 PASS, 30 checks) and by ``--release``, run once on a clean checkout of the
-release commit (run signoff-15, SIGNOFF PASS, 31 checks, lock, rebuilt
+release commit (run signoff-16, SIGNOFF PASS, 31 checks, lock, rebuilt
 and record among them).
 Runs eco-2 and eco-3 from the same start database wrote the same checksum
-list, which eco/views holds with eco-1's views.
+list, which eco/views holds with the views.
 The clean one-go build of efe8503 (run route-9) rebuilt and signed off
-release 1.1; its ECO on the database it
-had just built wrote the same checksum list as eco-1; its ECO sign-off had
-not finished when these notes were written.
+release 1.1, and its ECO wrote eco-1's checksums, with every project check
+passing on both databases; its sign-off of sdu_eco failed on rebuilt
+(test_mode's two arcs in the other order in four Liberty views) and on
+record (that commit had no sdu_eco rows yet).
+The release commit sorts the ECO's arcs, and route-9's views then pass
+rebuilt against it.
+A one-go ``make signoff`` of the release commit itself has not been run.
 
 What changed
 ------------

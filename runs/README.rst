@@ -689,6 +689,44 @@ Its first column names the configuration, and each configuration's
      - release 1.1 part: SIGNOFF PASS on signoff/sdu.toml, 29 pass,
        rebuilt 14 of 14 (lock not applicable outside the project's
        folder); ECO part: two rounds in 950 s, checksums equal to eco-1's;
-       the sdu_eco sign-off and ECO project checks of this run had not
-       finished when its row was written
+       SIGNOFF FAIL on sdu_eco (28 pass; rebuilt 11 of 15, test_mode's arcs
+       in the other order in four Liberty views, and record, no sdu_eco
+       rows in efe8503); every project check passes on both databases;
+       exit 2
+     - eco.rst
+   * - r9-rebuilt
+     - as route-9
+     - ``signoff run signoff/sdu_eco.toml --only rebuilt,record`` on
+       route-9's build with its ECO views sorted, from commit 77f6e52
+     -
+     -
+     -
+     -
+     -
+     - rebuilt 15 of 15; record ran without the figures of other checks
+       (an error with --only)
+     - eco.rst
+   * - ci-7
+     - release 1.1 RTL, patch of release 1.2
+     - ``.ci/run`` on a clean clone of 77f6e52, empty HOME, beside
+       signoff-16
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed, 11.9 min
+     - ci.rst
+   * - signoff-16
+     - release 1.1 RTL, patch of release 1.2
+     - ``signoff run signoff/sdu_eco.toml --release`` on eco-1 with its
+       views sorted, once, from a clean checkout of the release commit
+       77f6e52
+     - +21.8
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean
+     - SIGNOFF PASS, 31 pass, lock, rebuilt (15 of 15) and record (18 of
+       18) among them
      - eco.rst

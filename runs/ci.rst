@@ -170,3 +170,7 @@ leaves.
    === scan: PASS (7 s)
    === early: PASS (132 s)
    ci: 10 passed, 0 failed
+
+On the release commit 77f6e52, ``.ci/run`` with an empty HOME passed 10
+steps of 10 in 11.9 minutes (run ci-7), beside the ``--release`` run
+signoff-16.

@@ -29,23 +29,29 @@ left as routed. No cell is added, removed, moved or resized. The release
 1.1 RTL, flow and views stand as they were; eco/release-1.2.patch holds
 the RTL, model, cases and bench of release 1.2, signoff/sdu_eco.toml signs
 the ECO off against release 1.1's database, and `make signoff` builds and
-signs off both. **Release 1.2 is commit 8696562.** Its flow inputs, patch, configuration
-and views are those of commit efe8503. On the ECO database of run eco-1
-(`make eco` on route-6's final database, equal to route-8's),
+signs off both. **Release 1.2 is commit 77f6e52.** Its flow inputs, patch and
+configuration are those of commit efe8503, with the ECO's Liberty views'
+arcs sorted (the views of commit 77f6e52). On the ECO database of run
+eco-1 (`make eco` on route-6's final database, equal to route-8's),
 `signoff run signoff/sdu_eco.toml --record` gives **SIGNOFF PASS** with 30
 checks passing (run signoff-14), and `--release`, run once on a clean
-checkout of the release commit, gives **SIGNOFF PASS** with 31 checks
-passing, lock, rebuilt and record among them (run signoff-15). Two more
-ECO runs from the same start database (eco-2, eco-3) wrote the same
-checksums of the final DEF, netlist and SPEF as eco-1, and every project
-check passes on eco-1's database (run eco-checks-1). The clean one-go
-`make signoff NUM_CORES=12` of efe8503 with build/ empty (run route-9)
-rebuilt release 1.1 and signed it off (SIGNOFF PASS, rebuilt 14 of 14);
-its ECO, on the release 1.1 database it had just built, wrote the same
-checksums as eco-1 (two route rounds, 950 s); its sign-off of sdu_eco and
-its ECO project checks were still running when this commit was made. A second one-go `make signoff` from a later commit was not
-run. Every release 1.2 figure below comes from eco-1 and signoff-14 on the
-flow of efe8503, and runs/signoff.csv holds the rows of both
+checkout of the release commit, gives **SIGNOFF PASS** with 31
+checks passing, lock, rebuilt (15 of 15) and record among them (run
+signoff-16). Two more ECO runs from the same start database (eco-2,
+eco-3) wrote the same checksums of the final DEF, netlist and SPEF as
+eco-1, and every project check passes on eco-1's database (run
+eco-checks-1). The clean one-go `make signoff NUM_CORES=12` of efe8503
+with build/ empty (run route-9) rebuilt release 1.1 to the byte and signed
+it off (SIGNOFF PASS, rebuilt 14 of 14), and its ECO wrote the same
+checksums as eco-1, with every project check passing on both databases
+and the release 1.2 bench failing on release 1.1; but its sign-off of
+sdu_eco **failed** on rebuilt, since the views writer gave test_mode's two
+arcs in the other order than eco-1's committed views, and on record, since
+efe8503 came before the sdu_eco rows of runs/signoff.csv. The release
+commit sorts the ECO's arcs, and route-9's views then pass rebuilt (15 of
+15) against it; no one-go `make signoff` of the release commit itself has
+been run. Every release 1.2 figure below comes from eco-1 and signoff-14 on
+the flow of efe8503, and runs/signoff.csv holds the rows of both
 configurations (each `--record` writes its own).
 Release notes: doc/release_notes.rst; the ECO's record: runs/eco.rst.
 
@@ -114,7 +120,7 @@ from a report, a review or a failing test.
 | Release 1.2: bench | release 1.2 bench passes; fails on release 1.1 | 15 of 15 on the patched RTL, gatesim 20 of 20 on the ECO netlist; symmetric fails on release 1.1's RTL and netlist | signoff-14, eco-bench-r11 |
 | Release 1.2: coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.66%, 99.53%; 29 of 30, 17 of 20 | signoff-14 |
 | Release 1.2: clock insertion and skew | equal to release 1.1's | equal in both modes at both corners; offset medians 0.1 ps apart at SS | eco-1, `scripts/clock_tree.sh` |
-| CI time | aim 20 minutes (near 20 with the release 1.2 checks) | 16.0 minutes, 10 passed, 0 failed, on commit 8696562, beside two other runs | ci-6 |
+| CI time | aim 20 minutes (near 20 with the release 1.2 checks) | 11.9 minutes, 10 passed, 0 failed, on the release commit 77f6e52 | ci-7 |
 
 ## Status
 
@@ -128,7 +134,7 @@ the hand-off views (views/, `make views`), the known risks
 (doc/risks.rst) and the integration notes (doc/integration.rst). Every
 check of the sign-off and every project check passes on route-8. Release
 1.2's patch, ECO, configuration and views are closed on eco-1: every check
-of its sign-off (signoff-14, signoff-15) and every project check
+of its sign-off (signoff-14, signoff-16) and every project check
 (eco-checks-1) passes there.
 
 Open:
