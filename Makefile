@@ -275,7 +275,7 @@ signoff: gds
 # bench of release 1.2 and is applied to a copy of the tree; the tree itself
 # stays release 1.1.
 .PHONY: eco eco-tree eco-synth eco-route eco-final eco-timing eco-compare eco-views eco-picture \
-	eco-check-cases eco-checks eco-bench-release11 eco-signoff
+	eco-check-cases eco-checks eco-bench-release11 eco-splice-bad eco-signoff
 ECO_DIR      = build/eco
 ECO_TREE     = $(ECO_DIR)/tree
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sdu/eco
@@ -426,6 +426,13 @@ eco-bench-release11: eco-tree
 		$(ECO_DIR)/signoff_release11/report.json \
 		&& echo "eco-bench-release11: PASS, the release 1.2 bench fails on release 1.1's RTL and final netlist" \
 		|| { echo "eco-bench-release11: FAIL, the release 1.2 bench did not fail on release 1.1"; exit 1; }
+
+# The splice's read-back seen failing once: the splice step on the ECO's work
+# files as they came out, and on a copy of the router's DEF with one point
+# rewritten (tests/eco/splice_bad.sh)
+eco-splice-bad: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_SESSION) tests/eco/splice_bad.sh $(ECO_WORK) $(ECO_DIR)/splice_bad | tee $(ECO_DIR)/splice_bad.txt; \
+		exit $${PIPESTATUS[0]}
 
 eco-signoff: eco
 	signoff run signoff/sdu_eco.toml -j $(NUM_CORES)
