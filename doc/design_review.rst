@@ -397,8 +397,8 @@ runs and checks that must pass before release 1.2.
        runs from one start database and one clean build must agree before
        release.
      - ECO runs eco-1 and eco-2 from route-8's database and the clean
-       build route-9 give equal checksums; rebuilt check of the ECO
-       configuration (sdu_eco)
+       builds route-9 and route-10 give equal checksums; rebuilt check of
+       the ECO configuration (sdu_eco), passed in route-10
    * - R16
      - The plan's go/no-go test timed only the bit-0 path. Each part sends
        bits 3, 2 and 1 and the old bit 0 to a spare group and one net back,

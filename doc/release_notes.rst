@@ -34,7 +34,13 @@ passing on both databases; its sign-off of sdu_eco failed on rebuilt
 record (that commit had no sdu_eco rows yet).
 The release commit sorts the ECO's arcs, and route-9's views then pass
 rebuilt against it.
-A one-go ``make signoff`` of the release commit itself has not been run.
+``make signoff NUM_CORES=12`` in one go from a clean clone of the release
+commit with build/ empty (run route-10, on a new machine) ended with
+SIGNOFF PASS on both configurations: signoff/sdu.toml with 30 checks
+(lock, rebuilt 14 of 14) and signoff/sdu_eco.toml with 31 (lock, rebuilt
+15 of 15, frozen, goals, record); release 1.1's DEF and netlist and the
+ECO's checksums came out as before, and every project check passed on
+both databases.
 
 What changed
 ------------

@@ -730,3 +730,41 @@ Its first column names the configuration, and each configuration's
      - SIGNOFF PASS, 31 pass, lock, rebuilt (15 of 15) and record (18 of
        18) among them
      - eco.rst
+   * - ci-8
+     - release 1.1 RTL, patch of release 1.2
+     - ``.ci/run`` on a clean clone of 9a5183e, empty HOME, on a new
+       machine, beside route-10
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed, 9.2 min
+     - ci.rst
+   * - route-10
+     - release 1.1 RTL, patch of release 1.2
+     - ``make signoff NUM_CORES=12`` in one go from a clean clone of the
+       release commit 77f6e52 with build/ empty, on a new machine
+     - +21.8 (both databases)
+     - 0.0
+     - +10.6 at FF
+     -
+     - drc clean
+     - exit 0 in 109 min; SIGNOFF PASS on signoff/sdu.toml (30 pass, lock 2
+       of 2, rebuilt 14 of 14) and on signoff/sdu_eco.toml (31 pass, lock,
+       rebuilt 15 of 15, frozen 7 of 7, goals 11 of 11); release 1.1's DEF
+       and netlist as route-6 to route-9, the ECO's checksums as eco-1's
+       (two rounds, 932 s); every project check passes on both databases;
+       the release 1.2 bench fails on release 1.1's RTL and netlist
+     - eco.rst
+   * - splice-bad-1
+     - release 1.1 RTL, patch of release 1.2
+     - ``make eco-splice-bad`` on route-10's ECO work files, commit e958d7e
+     -
+     -
+     -
+     -
+     -
+     - the router's DEF as it came out splices; with one point of net
+       _010422_ written out, the read-back stops the splice on that net
+     - eco.rst

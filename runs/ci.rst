@@ -174,3 +174,24 @@ leaves.
 On the release commit 77f6e52, ``.ci/run`` with an empty HOME passed 10
 steps of 10 in 11.9 minutes (run ci-7), beside the ``--release`` run
 signoff-16.
+
+Run ci-8: a new machine
+-----------------------
+
+On a new machine, ``.ci/run`` on a clean clone of 9a5183e with an empty
+HOME passed 10 steps of 10 in 9.2 minutes, beside the first hour of the
+clean build route-10 (12 threads):
+
+.. code-block:: text
+
+   === flow: PASS (453 s)
+   === cases: PASS (2 s)
+   === xcheck: PASS (2 s)
+   === function: PASS (213 s)
+   === eco-function: PASS (217 s)
+   === sdc: PASS (28 s)
+   === placed: PASS (61 s)
+   === vt: PASS (2 s)
+   === scan: PASS (3 s)
+   === early: PASS (95 s)
+   ci: 10 passed, 0 failed

@@ -254,11 +254,73 @@ Every ECO project check of route-9 that had run when this was written
 passed (four-state check, SLVT share, clock check, scan trace, scan shift,
 scan faults, views test).
 
+The clean build route-10 of the release commit
+----------------------------------------------
+
+``make signoff NUM_CORES=12`` ran in one go from a clean clone of the
+release commit 77f6e52 with build/ empty, on a new machine, and ended with
+exit 0 after 109 minutes.
+Release 1.1 came out to the byte as before (final DEF 9bc8a75e, netlist
+9302659a, as route-6 to route-9), and its sign-off passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      14 of 14 items passed, 0 s
+   SIGNOFF PASS sdu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every release 1.1 project check passed (four-state check, SLVT 4.1% of
+71,828 cells, clock check, scan trace, scan shift, scan faults, views
+test).
+The ECO took two rounds (932 s; seven corner markers after the first),
+wrote the checksums of eco/views/checksums.txt, changed 34 nets and no
+special net, and its sixteen D pins timed as eco-1's (worst +50.9 ps in
+func_a at SS, +185.4 before; hold +50.0 at FF).
+Its sign-off passed with the views of the release commit:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 170 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sdu_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every ECO project check passed: four-state check on the patched RTL,
+SLVT share, clock insertion and skew equal to release 1.1's (the
+clk_cfg-to-clk_core offsets differ, not judged), scan trace, scan shift,
+scan faults and the views test; and ``make eco-bench-release11`` saw the
+directed test symmetric fail on release 1.1's RTL and final netlist.
+Setup slack was +21.8 ps and hold +10.6 ps (func_a at FF) on both
+databases.
+
+The splice's read-back on a bad input (splice-bad-1)
+---------------------------------------------------
+
+``make eco-splice-bad`` (commit e958d7e) ran the splice step twice on
+route-10's ECO work files, in a folder of its own: on the router's DEF as
+it came out, which spliced, and on a copy in which one point of net
+_010422_, ``( * 8487 )``, was written ``( 368973 8487 )``, the same
+geometry in a form that the DEF writer does not give.
+The copy read back in the writer's form and the splice stopped:
+
+.. code-block:: text
+
+   splice-bad: the router's DEF as it came out: splice done
+   corrupt_route: net _010422_, line 1680097: ( * 8487 ) -> ( 368973 8487 )
+   splice-bad: the bad input stopped the splice: eco_saturation: FAIL net _010422_ differs from its route after the copy
+   splice-bad: PASS
+
+The read-back compares text, so it also stops on a route that is equal in
+geometry but written otherwise; the router's own DEF is what it reads.
+
 What was not checked
 --------------------
 
 The corner-to-corner rule is checked only over the touched nets' region
 (their routes' extent and 3 um round it); the sign-off's routing check and
 the kit deck cover the whole block.
-The splice's read-back of the copied routes against the router's DEF was
-not seen to fail on a bad input.
+The splice's read-back was seen to fail on one kind of bad input only, a
+point written out where the writer gives '*' (splice-bad-1); no bad input
+was tried that the encoder would copy into other geometry.

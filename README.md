@@ -31,28 +31,29 @@ the RTL, model, cases and bench of release 1.2, signoff/sdu_eco.toml signs
 the ECO off against release 1.1's database, and `make signoff` builds and
 signs off both. **Release 1.2 is commit 77f6e52.** Its flow inputs, patch and
 configuration are those of commit efe8503, with the ECO's Liberty views'
-arcs sorted (the views of commit 77f6e52). On the ECO database of run
-eco-1 (`make eco` on route-6's final database, equal to route-8's),
-`signoff run signoff/sdu_eco.toml --record` gives **SIGNOFF PASS** with 30
-checks passing (run signoff-14), and `--release`, run once on a clean
-checkout of the release commit, gives **SIGNOFF PASS** with 31
-checks passing, lock, rebuilt (15 of 15) and record among them (run
-signoff-16). Two more ECO runs from the same start database (eco-2,
-eco-3) wrote the same checksums of the final DEF, netlist and SPEF as
-eco-1, and every project check passes on eco-1's database (run
-eco-checks-1). The clean one-go `make signoff NUM_CORES=12` of efe8503
-with build/ empty (run route-9) rebuilt release 1.1 to the byte and signed
-it off (SIGNOFF PASS, rebuilt 14 of 14), and its ECO wrote the same
-checksums as eco-1, with every project check passing on both databases
-and the release 1.2 bench failing on release 1.1; but its sign-off of
-sdu_eco **failed** on rebuilt, since the views writer gave test_mode's two
-arcs in the other order than eco-1's committed views, and on record, since
-efe8503 came before the sdu_eco rows of runs/signoff.csv. The release
-commit sorts the ECO's arcs, and route-9's views then pass rebuilt (15 of
-15) against it; no one-go `make signoff` of the release commit itself has
-been run. Every release 1.2 figure below comes from eco-1 and signoff-14 on
-the flow of efe8503, and runs/signoff.csv holds the rows of both
-configurations (each `--record` writes its own).
+arcs sorted (the views of commit 77f6e52). `make signoff NUM_CORES=12`
+in one go from a clean clone of the release commit with build/ empty (run
+route-10) ended with **SIGNOFF PASS** on signoff/sdu.toml (release 1.1,
+30 checks, lock and rebuilt 14 of 14 among them) and on
+signoff/sdu_eco.toml (release 1.2, 31 checks, lock, rebuilt 15 of 15,
+frozen and goals among them), with every project check passing on both
+databases and the release 1.2 bench failing on release 1.1's RTL and
+final netlist. On the ECO database of run eco-1 (`make eco` on route-6's
+final database, equal to route-8's), `signoff run signoff/sdu_eco.toml
+--record` gave **SIGNOFF PASS** with 30 checks passing (run signoff-14),
+and `--release`, run once on a clean checkout of the release commit, gave
+**SIGNOFF PASS** with 31 checks passing, lock, rebuilt (15 of 15) and
+record among them (run signoff-16). Two more ECO runs from the same start
+database (eco-2, eco-3) and the clean builds route-9 and route-10 wrote
+the same checksums of the final DEF, netlist and SPEF as eco-1, and every
+project check passes on eco-1's database (run eco-checks-1). The earlier
+one-go build of efe8503 (run route-9) failed its sign-off of sdu_eco on
+rebuilt, since the views writer gave test_mode's two arcs in the other
+order than eco-1's committed views, and on record, since efe8503 came
+before the sdu_eco rows of runs/signoff.csv; the release commit sorts the
+ECO's arcs. Every release 1.2 figure below comes from eco-1 and signoff-14
+on the flow of efe8503, and route-10 repeats them; runs/signoff.csv holds
+the rows of both configurations (each `--record` writes its own).
 Release notes: doc/release_notes.rst; the ECO's record: runs/eco.rst.
 
 **Release 1.1 is commit f4d91c7.** Its flow, constraints and views
@@ -115,7 +116,7 @@ from a report, a review or a failing test.
 | Power (workload, func_a) | | 208.6 mW at TT (estimate: typical-only macro views) | signoff-11 |
 | Power (workload, func_b) | | 194.6 mW at TT (estimate: typical-only macro views) | route-6, `make risks` |
 | Release 1.2: spare gates and nets | no cell added, removed, moved or resized; nets rerouted at most 36 | 16 spare gates from groups 18 and 19; 0 cells added, removed, moved, resized; 34 nets rerouted | signoff-14 frozen and goals |
-| Release 1.2: repeatable ECO | equal checksums from two ECO runs and a clean build | eco-1, eco-2 and eco-3 equal (DEF 5741a1b9, netlist 21fed784, SPEF 7d028442) | eco-1 to eco-3 |
+| Release 1.2: repeatable ECO | equal checksums from two ECO runs and a clean build | eco-1, eco-2, eco-3 and the clean builds route-9 and route-10 equal (DEF 5741a1b9, netlist 21fed784, SPEF 7d028442) | eco-1 to eco-3, route-9, route-10 |
 | Release 1.2: result D pins | slack 0 at SS in func_a and func_b | +50.9 ps worst (func_a, part 3 bit 0, +185.4 before); func_b +134.5; hold +50.0 at FF | eco-1, `make eco-timing` |
 | Release 1.2: bench | release 1.2 bench passes; fails on release 1.1 | 15 of 15 on the patched RTL, gatesim 20 of 20 on the ECO netlist; symmetric fails on release 1.1's RTL and netlist | signoff-14, eco-bench-r11 |
 | Release 1.2: coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.66%, 99.53%; 29 of 30, 17 of 20 | signoff-14 |
@@ -135,7 +136,8 @@ the hand-off views (views/, `make views`), the known risks
 check of the sign-off and every project check passes on route-8. Release
 1.2's patch, ECO, configuration and views are closed on eco-1: every check
 of its sign-off (signoff-14, signoff-16) and every project check
-(eco-checks-1) passes there.
+(eco-checks-1) passes there, and `make signoff` in one go from a clean
+checkout of the release commit signs off both releases (route-10).
 
 Open:
 
@@ -190,7 +192,10 @@ net among them) and `eco-views`, then runs `signoff run
 signoff/sdu_eco.toml`, and ends with `eco-check-cases` and `eco-checks`:
 the same project checks on the ECO's database, whose clock figures must
 equal release 1.1's. `make eco-bench-release11` runs the release 1.2 bench
-on release 1.1's RTL and final netlist, where it must fail. Either release
+on release 1.1's RTL and final netlist, where it must fail, and `make
+eco-splice-bad` runs the ECO's splice on its work files as they came out
+and on a bad copy of the router's DEF, where the read-back must stop it
+(not part of `make signoff`; run splice-bad-1). Either release
 is built from a clean checkout of the release 1.2 commit: `make signoff`
 builds both, `make gds` and `signoff run signoff/sdu.toml` release 1.1
 alone.
