@@ -768,3 +768,13 @@ Its first column names the configuration, and each configuration's
      - the router's DEF as it came out splices; with one point of net
        _010422_ written out, the read-back stops the splice on that net
      - eco.rst
+   * - ci-9
+     - release 1.1 RTL, patch of release 1.2
+     - ``.ci/run`` on a clean clone of fc5b80f, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed, 9.7 min
+     - ci.rst

@@ -195,3 +195,7 @@ clean build route-10 (12 threads):
    === scan: PASS (3 s)
    === early: PASS (95 s)
    ci: 10 passed, 0 failed
+
+On fc5b80f, which adds ``make eco-splice-bad`` and the records of
+route-10, ``.ci/run`` with an empty HOME passed 10 steps of 10 in 9.7
+minutes (run ci-9), alone on the machine.

@@ -121,7 +121,7 @@ from a report, a review or a failing test.
 | Release 1.2: bench | release 1.2 bench passes; fails on release 1.1 | 15 of 15 on the patched RTL, gatesim 20 of 20 on the ECO netlist; symmetric fails on release 1.1's RTL and netlist | signoff-14, eco-bench-r11 |
 | Release 1.2: coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.66%, 99.53%; 29 of 30, 17 of 20 | signoff-14 |
 | Release 1.2: clock insertion and skew | equal to release 1.1's | equal in both modes at both corners; offset medians 0.1 ps apart at SS | eco-1, `scripts/clock_tree.sh` |
-| CI time | aim 20 minutes (near 20 with the release 1.2 checks) | 11.9 minutes, 10 passed, 0 failed, on the release commit 77f6e52 | ci-7 |
+| CI time | aim 20 minutes (near 20 with the release 1.2 checks) | 11.9 minutes, 10 passed, 0 failed, on the release commit 77f6e52 (ci-7); 9.7 minutes on fc5b80f (ci-9) | ci-7, ci-9 |
 
 ## Status
 
