@@ -102,7 +102,8 @@
    "+test=reset_axi",
    "+test=reset_shift",
    "+test=axi",
-   "+test=saturate"
+   "+test=saturate",
+   "+test=symmetric"
   ],
   "timescale": "1ns/1ps"
  },

@@ -66,7 +66,9 @@ set resets [get_ports {rst_n s_axi_aresetn}]
 # plain registers. They are bounded like the crossings of the mux.
 set_max_delay -ignore_clock_latency $async_bound -from $resets
 # The reset synchronizers take either value at an edge, so no hold bound applies.
-# The flow instead holds the resets to shift's hold budget, below.
+# The flow instead holds the resets to shift's hold budget, below; before it
+# reads this file after the tree, flow/clock_repair.tcl removes the hold false
+# path that the SDC carried from synthesis holds for them.
 if {![info exists ::sdu_flow_sdc]} {
     set_false_path -hold -from $resets
 }

@@ -451,10 +451,15 @@ global_connect
 # constraints on the built tree
 # The placed SDC has port delays against the ideal clocks. They are removed
 # before the SDC is read again, now against the registers' mean arrival.
+# It also holds the hold false path from the reset pins, written before
+# ::sdu_flow_sdc was set, in one exception with test_mode. That exception is
+# removed, so that the resets get shift's hold budget from the mode's SDC
+# and test_mode its own false path again.
 foreach clock {clk_core clk_cfg} {
     unset_input_delay -clock [get_clocks $clock] [all_inputs]
     unset_output_delay -clock [get_clocks $clock] [all_outputs]
 }
+unset_path_exceptions -hold -from [get_ports {rst_n s_axi_aresetn}]
 set ::clock_tree_built 1
 source $::env(SDU_SDC)
 set_propagated_clock [all_clocks]
@@ -476,6 +481,15 @@ set_clock_uncertainty -setup 25.0 $macro_pins
 set_clock_uncertainty -hold 18.0 $macro_pins
 utl::info FLW 943 "Clock: hold uncertainty 18 ps at [llength $::sdu_macro_clocks] macro clock pins for repair."
 estimate_parasitics -placement
+
+# Each reset pin must now have a timed hold path, so that the repairs see it.
+foreach port {rst_n s_axi_aresetn} {
+    set ends [find_timing_paths -path_delay min -from [get_ports $port]]
+    if {[llength $ends] == 0} {
+        error "no hold path from $port after the SDC was read again"
+    }
+    utl::info FLW 946 "Clock: hold from $port timed, slack [format %.1f [get_property [lindex $ends 0] slack]] ps."
+}
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # scan chains by clock leaf

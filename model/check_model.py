@@ -55,6 +55,12 @@ def check(width, seed=1, trials=4):
     if counter.counts.get("split", 0) == 0 or words[0] & 0xFF != 0x77:
         print("check_model: DC saturation case gives %04x" % words[0])
         ok = False
+
+    # and -3 everywhere saturates to -7 - 7j, since code 1000 is never sent
+    words = model.frame_spectrum(np.full(4096, -3), 0, 0, 0, width)
+    if words[0] & 0xFF != 0x99:
+        print("check_model: negative DC saturation case gives %04x" % words[0])
+        ok = False
     return ok
 
 

@@ -640,13 +640,74 @@ def run_saturate(width):
     return run
 
 
+def low_end_hits(window, phase, slope, shift, width):
+    """Lane, part and kind of every way a frame reaches -8 ahead of the saturation."""
+    z_re, z_im = model.fft_input(window, width)
+    f_re, f_im = model.fft2048(z_re, z_im, width)
+    x_re, x_im = model.real_split(f_re, f_im, width)
+    rounded = model.rotate_rounded(x_re, x_im, phase, slope, shift)
+    low = -8 << shift
+    hits = set()
+    for part, values in zip(("re", "im"), rounded):
+        for lane, channels in enumerate((values[:1024], values[1024:])):
+            if np.any(channels < low):
+                hits.add((lane, part, "saturated"))
+            if np.any((channels >= low) & (channels < low + (1 << shift))):
+                hits.add((lane, part, "in range"))
+            if shift > 0 and np.any(channels == low):
+                hits.add((lane, part, "half up"))
+    return hits
+
+
+def symmetric_frame(rng, shift, density, phase, width, tries=4000):
+    """Window, phase and slope of a frame that reaches -8 every way on both lanes."""
+    kinds = ["saturated", "in range"] + (["half up"] if shift > 0 else [])
+    wanted = {(lane, part, kind) for lane in (0, 1) for part in ("re", "im") for kind in kinds}
+    for _ in range(tries):
+        window = np.full(4096, 2)
+        spread = rng.random(4096) < density
+        window[spread] = rng.integers(0, 4, int(np.count_nonzero(spread)))
+        if phase is None:
+            frame_phase = int(rng.integers(0, 1 << 32))
+            slope = int(rng.integers(0, 1 << 20))
+        else:
+            frame_phase = phase
+            slope = 0
+        if low_end_hits(window * 2 - 3, frame_phase, slope, shift, width) == wanted:
+            return window, frame_phase, slope
+    raise ValueError("symmetric: no frame with shift %d reaches -8 every way" % shift)
+
+
+def run_symmetric(width):
+    run = Run("symmetric", 12, 1010)
+
+    # A held delay of 0xFFFF leaves a window short of samples, so its frame
+    # is not valid and must stay zero beside the frames at -8.
+    plan = {1: (0, 1.0, 0x00000000), 2: None, 3: (0, 1.0, 0x40000000), 4: (1, 0.15, None),
+            5: None, 6: (2, 0.4, None), 7: (6, 1.0, None), 8: None, 9: (6, 0.3, None),
+            10: (0, 1.0, 0xA0000000), 11: None}
+    for q, frame in sorted(plan.items()):
+        cycle = FRAME_CYCLES * (q - 1) + 700
+        if frame is None:
+            run.program(cycle, delay_int=0xFFFF)
+            continue
+        shift, density, phase = frame
+        window, phase, slope = symmetric_frame(run.rng, shift, density, phase, width)
+        run.program(cycle, delay_int=model.DELAY_MIN, delay_frac=slope << 12, phase=phase,
+                    shift=shift)
+        run.set_window(q, model.DELAY_MIN, window)
+    return run
+
+
 RUNS = ["workload", "clock_switch", "delay", "rate", "reset_core", "reset_axi", "reset_shift", "axi",
-        "saturate"]
+        "saturate", "symmetric"]
 
 
 def build(name, width):
     if name == "saturate":
         return run_saturate(width)
+    if name == "symmetric":
+        return run_symmetric(width)
     return globals()["run_" + name]()
 
 

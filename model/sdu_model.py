@@ -261,19 +261,25 @@ _PHASOR_COS = np.array([phasor(p << 22)[0] for p in range(1024)], dtype=np.int64
 _PHASOR_SIN = np.array([phasor(p << 22)[1] for p in range(1024)], dtype=np.int64)
 
 
-def rotate(x_re, x_im, phase, slope, shift, counter=None):
+def rotate_rounded(x_re, x_im, phase, slope, shift):
+    """Y + h of every channel, ahead of the shift."""
     k = np.arange(N_FFT, dtype=np.int64)
-    phase_k = (phase + k * slope) & MASK32
+    phase_k = (phase - k * slope) & MASK32
     index = phase_k >> 22
     cos = _PHASOR_COS[index]
     sin = _PHASOR_SIN[index]
     y_re = x_re * cos - x_im * sin
     y_im = x_re * sin + x_im * cos
     half = (1 << (shift - 1)) if shift > 0 else 0
-    q_re = (y_re + half) >> shift
-    q_im = (y_im + half) >> shift
-    out_re = np.clip(q_re, -8, 7)
-    out_im = np.clip(q_im, -8, 7)
+    return y_re + half, y_im + half
+
+
+def rotate(x_re, x_im, phase, slope, shift, counter=None):
+    rounded_re, rounded_im = rotate_rounded(x_re, x_im, phase, slope, shift)
+    q_re = rounded_re >> shift
+    q_im = rounded_im >> shift
+    out_re = np.clip(q_re, -7, 7)
+    out_im = np.clip(q_im, -7, 7)
     if counter is not None:
         counter.add("requant", q_re, out_re)
         counter.add("requant", q_im, out_im)
@@ -333,7 +339,11 @@ class ModelUnit:
             self.shadow[name] = ((old & ~mask) | (data & mask)) & width_mask
         elif addr == REG_CONTROL:
             if data & mask & 1:
-                self.pending = True
+                if self.running:
+                    self.pending = True
+                else:
+                    # no window has used the active model yet
+                    self.active = dict(self.shadow)
         elif addr == REG_STATUS:
             if data & mask & 4:
                 self.marker_error = False

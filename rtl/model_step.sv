@@ -3,13 +3,17 @@
 // formed in the cycle after the tick, and the active registers load once, two
 // cycles after it, with either the shadow model or the stepped model. The next
 // cycle the clamped integer delay goes to the delay buffer and the frame's
-// phase, slope and shift are pushed to the rotator's queue.
+// phase, slope and shift are pushed to the rotator's queue. While no frame
+// timing runs, no window uses the active model, so a commit is applied at
+// once, one cycle after its request is seen.
 module model_step (
     input  logic        clk_core,
     input  logic        rst_core,
     input  logic        scan_en,
     input  logic        frame_tick,
+    input  logic        running,
     input  logic        marker_error,
+    input  logic        cfg_phase,
 
     input  logic        commit_request,
     output logic        commit_ack,
@@ -40,9 +44,11 @@ module model_step (
     logic        apply_q;
     logic        step_q;
     logic        commit_q;
+    logic        idle_q;
     logic        apply;
     logic        marker_q;
     logic        marker_d;
+    logic        cfg_phase_q;
     logic [31:0] delay_rate;
     logic [31:0] phase_rate;
     logic [4:0]  shift;
@@ -67,18 +73,22 @@ module model_step (
             apply_q  <= 1'b0;
             step_q   <= 1'b0;
             commit_q <= 1'b0;
+            idle_q   <= 1'b0;
             push     <= 1'b0;
         end else begin
             tick_q   <= frame_tick;
             apply_q  <= frame_tick & commit_request & ~commit_ack;
             step_q   <= tick_q;
             commit_q <= apply_q;
+            idle_q   <= ~running & commit_request & ~commit_ack;
             push     <= step_q;
         end
     end
 
-    // a cancelled request leaves the model to step
-    assign apply = step_q & commit_q & commit_request;
+    // A cancelled request leaves the model to step. The first tick comes 496
+    // cycles after running rises, long after an idle commit has been applied.
+    assign apply = (step_q & commit_q & commit_request)
+                 | (idle_q & commit_request & ~commit_ack);
 
     // commit acknowledge, held until the request falls
     always_ff @(posedge clk_core) begin
@@ -128,7 +138,7 @@ module model_step (
     end
 
     // delay and phase
-    assign model_enable = step_q | rst_core;
+    assign model_enable = step_q | apply | rst_core;
 
     clock_gate u_gate_model (
         .clk         (clk_core),
@@ -206,12 +216,16 @@ module model_step (
     // parameters of the frame for the rotator
     assign push_entry = {active_phase, active_delay_frac[31:12], shift};
 
-    // marker error, stretched over two cycles so that clk_cfg sees it at either ratio
+    // Marker error, for one clk_cfg edge. In func_a and func_b it stands for
+    // two clk_core cycles, so that clk_cfg takes it at one edge at either
+    // divider phase. In shift, where clk_cfg is clk_core and cfg_phase stays
+    // high, it stands for one cycle, so that it is not taken twice.
     always_ff @(posedge clk_core) begin
-        marker_q <= marker_error;
-        marker_d <= marker_q;
+        marker_q    <= marker_error;
+        marker_d    <= marker_q;
+        cfg_phase_q <= cfg_phase;
     end
 
-    assign marker_seen = marker_q | marker_d;
+    assign marker_seen = marker_q | (marker_d & ~(cfg_phase & cfg_phase_q));
 
 endmodule

@@ -16,11 +16,13 @@ module rotator_lane #(
     output logic [7:0]     result
 );
 
+    // Symmetric range [-7, 7]: code 1000 is never sent, so that the
+    // cross-multiply array sees no offset from the negative side.
     function automatic logic [3:0] saturate(input logic [W+10:0] value);
-        if (value[W+10:3] == '0 || value[W+10:3] == '1) begin
+        if (value[W+10:3] == '0 || (value[W+10:3] == '1 && value[2:0] != '0)) begin
             saturate = value[3:0];
         end else if (value[W+10]) begin
-            saturate = 4'b1000;
+            saturate = 4'b1001;
         end else begin
             saturate = 4'b0111;
         end

@@ -109,6 +109,7 @@ module sdu #(
         .frame_tick    (frame_tick),
         .running       (running),
         .marker_error  (marker_error),
+        .cfg_phase     (cfg_phase),
         .win_delay     (win_delay),
         .param_pop     (param_pop),
         .param_phase   (param_phase),

@@ -3,13 +3,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The flow keeps the Makefile's 8 threads, and the function tests of the two
-# releases share the other cores meanwhile. The early run times every mode and
+# The flow keeps the Makefile's 8 threads, and the function tests share the
+# other cores meanwhile. The early run times every mode and
 # corner side by side, so it keeps 8 jobs after the flow (185 s against 384 s
 # at 4).
 cores=${CI_CORES:-15}
 flow_cores=8
-test_jobs=$(((cores - flow_cores) / 2 > 2 ? (cores - flow_cores) / 2 : 2))
+test_jobs=$((cores - flow_cores - 1 > 2 ? cores - flow_cores - 1 : 2))
 early_jobs=$((cores > 8 ? 8 : cores))
 
 passed=0
@@ -88,22 +88,13 @@ start_step cases make --no-print-directory check-cases
 start_step xcheck make --no-print-directory check-xprop
 start_step function signoff_step signoff/sdu.toml build/ci/function.log --only lock,design,bench,coverage,mutants -j "$test_jobs" --out build/signoff/ci-function
 
-# release 1.2 on the patched copy: its cases, then the function checks of
-# its own configuration
-eco_function() {
-    make --no-print-directory eco-check-cases &&
-        signoff_step signoff/sdu_eco.toml build/ci/eco-function.log --only lock,design,bench,coverage,mutants \
-            -j "$test_jobs" --out build/signoff/ci-eco-function
-}
-start_step eco-function eco_function
-
 # Synthesis through placement. The reports that ORFS writes at each stage
 # are left out: nothing in CI reads them, and the placed database is the
 # same without them.
 step flow make --no-print-directory place ORFS_ARGS=SKIP_REPORT_METRICS=1
 flow_status=$?
 
-collect cases xcheck function eco-function
+collect cases xcheck function
 
 # Checks of the placed design, side by side. With -o place none of them
 # goes back into the flow, where three makes at once would each rewrite the

@@ -667,6 +667,11 @@ module sdu_tb;
                 fail($sformatf("spectrum valid %b frame %b data %04h, expected idle", spec_valid, spec_frame, spec_data));
         end
 
+        // code 1000 is never sent
+        if (spec_valid === 1'b1 && (spec_data[3:0] === 4'b1000 || spec_data[7:4] === 4'b1000 ||
+                                    spec_data[11:8] === 4'b1000 || spec_data[15:12] === 4'b1000))
+            fail($sformatf("spectrum data %04h carries code 1000", spec_data));
+
         if (spec_frame === 1'b1) begin
             if (last_frame >= 0) begin
                 frame_interval = n - last_frame;
