@@ -159,23 +159,9 @@ Ports
      - read data and response
 
 Each 4-bit part of ``spec_data`` (both lanes, real and imaginary) is a
-two's complement number, and its range depends on the release.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Range of each part
-     - Code 1000 (-8)
-   * - 1.1
-     - [-8, 7]
-     - sent
-   * - 1.2
-     - [-7, 7]
-     - never sent, and -7 goes where release 1.1 sends -8
-
+two's complement number in [-7, 7], and the code 1000 (-8) is never sent.
 The specification, section Rotator and requantization, gives the rounding
-and saturation and the reason for the change.
+and saturation and the reason for the symmetric range.
 
 The AXI4-Lite protection signals are not used, and the chip ties them off
 outside the unit.
@@ -202,6 +188,8 @@ The master must therefore not wait for READY before raising VALID, and must
 hold VALID and its payload until the handshake.
 A write or read takes at least four clk_cfg cycles from the rise of VALID to
 the acceptance of its response.
+A response accepted at an edge still counts as waiting at that edge, so
+back-to-back transfers take four clk_cfg cycles.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +201,11 @@ the acceptance of its response.
    * - SLVERR
      - an unmapped address, an address with bits [1:0] not zero, or a
        transfer whose edge E + 1 falls inside the clk_cfg copy of the
-       ``rst_n`` reset (the write is then dropped and the read returns zero)
+       ``rst_n`` reset, which is from the third clk_cfg edge after ``rst_n``
+       falls to the second after it rises (in test mode, an E + 1 at which
+       the pin is low)
 
+A transfer answered with SLVERR writes nothing and reads zero.
 Writes to read-only registers are ignored with OKAY.
 WSTRB selects the bytes written.
 
@@ -299,6 +290,8 @@ Bits not listed read as zero and ignore writes.
      - 0
      - [31:0] frame ticks since the datapath reset
 
+STATUS shows a marker, and a commit applied at a tick, within 8 clk_core
+cycles.
 The shadow registers, CONTROL and STATUS.MARKER_ERROR are reset by either
 reset.
 The active registers and FRAME_COUNT are reset by ``rst_n`` only, to the
@@ -319,13 +312,17 @@ Requests that meet
      - It waits with AWREADY and WREADY low until the commit has taken
        effect at the next frame tick, so software cannot change the model
        that it committed.
+       While no frame timing runs (from reset until the first marker) the
+       commit takes effect at once, within 8 clk_core cycles, and the write
+       waits only that long.
    * - A commit against the frame tick
      - A commit whose BVALID rises at least 16 clk_core cycles before the
        tick of window q (T\ :sub:`q` + 496) applies to window q; one that
        rises after the tick applies to window q + 1.
        In between the order is free.
    * - A read of ACTIVE_* or FRAME_COUNT at the tick
-     - The read returns the old or the new value; the order is free.
+     - A read whose E + 1 lies from the tick to 8 cycles after it returns
+       the old or the new value; the order is free.
    * - MARKER_ERROR set by a marker and cleared by a write at the same edge
      - It stays set.
    * - A delay-buffer write against a read of the same bank
@@ -344,6 +341,16 @@ Requests that meet
    * - ``s_axi_aresetn`` against an accepted transfer
      - The transfer is abandoned, as AXI4 specifies for its reset.
        The master must itself be in reset.
+   * - ``s_axi_aresetn`` against a pending commit's tick
+     - If ``s_axi_aresetn`` reaches the slave from 16 cycles before the
+       tick to 8 after it, the commit applies whole or is cancelled; the
+       order is free.
+   * - Reads while ``rst_n`` reaches the two domains
+     - The clk_core copy takes hold up to three clk_core edges before the
+       clk_cfg copy.
+       A read of ACTIVE_*, FRAME_COUNT or RUNNING whose E + 1 lies from 2
+       cycles before to 8 after the edge where the datapath reset takes hold
+       returns the value before the reset or the reset value.
    * - ``rst_n`` against the sample stream
      - Samples are ignored until the reset ends and a new first marker is
        taken.

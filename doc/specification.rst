@@ -145,6 +145,9 @@ mean -3, -1, +1 and +3.
 4,096-sample input frame.
 The first marker after reset starts the unit's frame timing, and from then on
 the unit keeps its own count, one frame every 1,024 cycles.
+A port cycle is the clk_core cycle in which a value stands at the pin.
+An input is sampled at the edge that ends it, and an output changes at the
+edge that begins it.
 Call the port cycle of that first marker T\ :sub:`0` and
 T\ :sub:`q` = T\ :sub:`0` + 1,024 q the first cycle of input frame q.
 Sample 4,096 q + 4 p + i is sample i of cycle T\ :sub:`q` + p.
@@ -152,10 +155,10 @@ Samples before T\ :sub:`0` are not written.
 
 Later markers are only checked.
 A marker that falls on any cycle other than some T\ :sub:`q` sets
-``STATUS.MARKER_ERROR`` and is otherwise ignored, so the output cadence never
-breaks.
-A marker is taken from the second clk_core cycle after the one in which the
-datapath reset ends (see Resets).
+``STATUS.MARKER_ERROR`` at one clk_cfg edge, in every mode, and is otherwise
+ignored, so the output cadence never breaks.
+A marker in the first cycle after the datapath reset ends is taken (see
+Resets).
 
 Windows and the integer delay
 -----------------------------
@@ -312,9 +315,9 @@ Each frame carries its own phase phi (32 bits, in units of 2\ :sup:`-32`
 turn), slope s (20 bits, same units) and shift sh (5 bits), captured when the
 frame's window read starts.
 Channel k is rotated by exp(+j 2 pi phi\ :sub:`k`) with
-phi\ :sub:`k` = (phi + k s) mod 2\ :sup:`32`.
-The rotator keeps two recurrences of one 32-bit add each, one rising by s
-for channel c and one falling by s for channel 2,048 - c.
+phi\ :sub:`k` = (phi - k s) mod 2\ :sup:`32`.
+The rotator keeps two recurrences of one 32-bit add each, one falling by s
+for channel c and one rising by s for channel 2,048 - c.
 
 The phasor comes from a quarter-wave table of 256 unsigned 9-bit entries,
 t[i] = floor(511 sin(2 pi (i + 0.5) / 1,024) + 0.5).
@@ -342,41 +345,15 @@ With P = phi\ :sub:`k`\ [31:22], quadrant Q = P[9:8] and index i = P[7:0]:
 Y.re = X.re cos - X.im sin and Y.im = X.re sin + X.im cos, exact.
 Each part is rounded and shifted to r = (Y + h) >> sh, with
 h = 2\ :sup:`sh-1` for sh > 0 and h = 0 for sh = 0, and then saturated to
-4 bits.
-The saturation range depends on the release.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Each part sent
-     - Range
-     - Codes sent
-   * - 1.1
-     - sat\ :sub:`4`\ (r)
-     - [-8, 7]
-     - all 16
-   * - 1.2
-     - max(sat\ :sub:`4`\ (r), -7)
-     - [-7, 7]
-     - all but 1000
-
-In release 1.2 every result that release 1.1 sends as -8 is sent as -7,
-whether r lay below -8 and was saturated or was exactly -8, and every other
-result is the same.
-For example, r = -9 and r = -8 both give -8 in release 1.1 and -7 in
-release 1.2, while r = 9 gives 7 in both.
-In two's complement only bit 0 changes, from 1000 to 1001.
-Rounding, latency and output order are the same in both releases, and
-``spec_data`` is still zero for invalid frames and during reset.
+[-7, 7], so the code 1000 is never sent.
+For example, r = -9 and r = -8 both give -7, while r = 9 gives 7.
 
 The cross-multiply array needs each part symmetric about zero.
-With the levels -8 to 7, a strong channel clips at 7 on its positive side
-and at -8 on its negative side, so it is the positive side that clips
-harder, and the output gets a negative mean.
-The product of two stations' streams then carries that offset as a false
-correlation.
-Release 1.2 clips both sides at 7 to remove it.
+With the levels -8 to 7, a strong channel would clip at 7 on its positive
+side and at -8 on its negative side, so the positive side would clip
+harder and the output would get a negative mean.
+The product of two stations' streams would then carry that offset as a
+false correlation, which is why both sides clip at 7.
 
 Output order
 ------------
@@ -398,10 +375,10 @@ on lane 1, except cycle 0, which carries channels 0 and 1,024.
    * - [15:12]
      - lane 1, imaginary part
 
-Frame q leaves in cycles T\ :sub:`q` + 2,618 to T\ :sub:`q` + 3,641, with
+Frame q leaves in cycles T\ :sub:`q` + 2,619 to T\ :sub:`q` + 3,642, with
 ``spec_frame`` high in the first of them, both only when the window was
 valid.
-The fixed latency of 2,618 cycles from the first sample of input frame q to
+The fixed latency of 2,619 cycles from the first sample of input frame q to
 the first spectrum of window q holds in every mode, for every delay.
 While ``spec_valid`` is low, ``spec_frame`` is low and ``spec_data`` is zero.
 In the sustained workload one frame leaves every 1,024 cycles, which is the
@@ -431,8 +408,14 @@ T\ :sub:`q`, for window q:
 Because \|R\ :sub:`D`\| < 2\ :sup:`31` units, the integer delay moves by at
 most one sample per frame while stepping, as the VLBA correlator memo
 describes for its operational cycles.
-The fraction gives the per-channel slope: a delay of F / 2\ :sup:`32` sample
-turns channel k by k F / 2\ :sup:`44` turn, which is k s.
+The fraction gives the per-channel slope.
+By the shift theorem of the DFT, one more sample of delay turns channel k by
+-k / 4,096 turn, so a delay of F / 2\ :sup:`32` sample turns it by
+-k F / 2\ :sup:`44` turn, which is -k s.
+The applied delay is then D + F / 2\ :sup:`32` samples and stays continuous
+through each carry from F into D.
+For example, half a sample of F turns channel 1,000 by -43.9 degrees, the
+same as half a sample of delay.
 
 A window reaches the rotator about 2,100 cycles after its read starts, so its
 phase, slope and shift are captured at its tick and wait in the queue.
@@ -442,6 +425,13 @@ are enough.
 While a commit is pending, the slave accepts no write, so the committed model
 is exactly the one present when the commit was written.
 ``s_axi_aresetn`` cancels a pending commit.
+
+While no frame timing runs, from reset until the first marker, no window
+uses the active model, so a commit is applied at once, within 8 clk_core
+cycles of its write, and no longer holds later writes.
+The tick of window 0 then steps the committed model like any tick without a
+pending commit, so window 0 gets D\ :sub:`0` from {D, F} + R\ :sub:`D` and
+phi + R\ :sub:`phi`, as it does from the reset model.
 
 Clocks
 ------
@@ -475,8 +465,9 @@ Clocks
      - AXI4-Lite and shadow model
 
 The three modes are ``func_a``, ``func_b`` and ``shift``.
-In each mode's SDC, case analysis on ``clk_sel`` and ``test_mode`` leaves one
-source through the mux.
+In each mode's SDC, case analysis on the enables of the two closed clock
+gates leaves one source through the mux; ``clk_sel[0]`` is held in func_a and
+func_b, and ``test_mode`` in shift.
 
 Clock mux
 ~~~~~~~~~
@@ -515,6 +506,7 @@ rises with it.
 ``cfg_phase`` is a clk_core register, high in the clk_core cycle that ends on
 a rising edge of clk_cfg.
 In shift, where clk_cfg equals clk_core, it is always high.
+``cfg_phase`` is free in the clk_core cycle that spans a switch into shift.
 
 Select sequence
 ~~~~~~~~~~~~~~~
@@ -711,7 +703,12 @@ func_b) with a functional clock running.
 In test mode the synchronized resets follow ``rst_n`` and ``s_axi_aresetn``
 directly.
 The clock mux has no reset, because it has to keep running through every
-reset, and its synchronizers settle within three cycles of each source.
+reset.
+All three clocks must run from power-up while the unit is powered, because
+the scan source's on flag is registered on scan_clk's falling edge and can
+power up high: until scan_clk has run, clk_core may not start.
+Once all three clocks run, ``clk_status[2:0]`` shows the requested source
+alone within three cycles of each source and one switch.
 The divider has no reset either, so clk_cfg takes either phase at power-up
 and ``cfg_phase`` reports it.
 In a four-state simulation the divider stays unknown until the scan source
@@ -730,7 +727,8 @@ project's four-state check starts in shift for a few scan_clk cycles.
        The slave raises no READY while the reset lasts. A READY loaded at
        the edge where the reset reaches clk_cfg still completes its
        handshake, and every transfer accepted then completes with SLVERR.
-       ``spec_valid`` and ``spec_frame`` are low and ``spec_data`` is zero.
+       ``spec_valid``, ``spec_frame`` and ``spec_data`` are zero from the
+       third clk_core edge after ``rst_n`` falls.
    * - ``s_axi_aresetn`` alone
      - The slave's handshake state, the shadow model and the commit flag are
        reset, which cancels a pending commit.

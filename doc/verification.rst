@@ -257,6 +257,9 @@ value of samp_data.
 
 ``expect.hex`` has one line per cycle from cycle 2,618 (slot 0), five hex
 digits {flag, spec_data}.
+Its cycle n holds the outputs of port cycle T\ :sub:`0` + n + 1, because
+the bench drives the inputs of cycle n and checks the outputs of cycle n - 1
+at the same falling edge, so slot 0 is port cycle T\ :sub:`0` + 2,619.
 Flag 1 means spec_valid high with that data and spec_frame high in the
 first cycle of the slot (cycle 2,618 + 1,024 s).
 Flag 0 means spec_valid, spec_frame and spec_data all low.
