@@ -154,6 +154,12 @@ check-cases:
 test:
 	signoff run signoff/sdu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
+# This release's bench on release 1.2's RTL, extracted from git with its
+# patch: the runs of the three release 1.3 fixes must fail there.
+.PHONY: bench-release12
+bench-release12:
+	scripts/bench_release12.sh build/bench-release12 $(NUM_CORES)
+
 check-xprop:
 	tests/xcheck/run_xcheck.sh
 
@@ -257,13 +263,13 @@ check-scan-faults: gds
 	tests/scan/run_scan_faults.sh $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb $(LOGS)/4_1_cts.log
 
 # The whole sign-off from a clean checkout: the flow to GDS, the command on
-# every check, then the project's own checks; every part runs and any miss
-# fails.
+# every check, then the project's own checks and the bench on release 1.2's
+# RTL; every part runs and any miss fails.
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory -j3 views || status=1; \
 	signoff run signoff/sdu.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k check-xprop check-vt-final check-clock-final check-scan scan-shift check-scan-faults check-views || status=1; \
+	$(MAKE) --no-print-directory -k check-xprop check-vt-final check-clock-final check-scan scan-shift check-scan-faults check-views bench-release12 || status=1; \
 	exit $$status
 
 # the README's test command

@@ -103,7 +103,9 @@
    "+test=reset_shift",
    "+test=axi",
    "+test=saturate",
-   "+test=symmetric"
+   "+test=symmetric",
+   "+test=commit_idle,frac_delay",
+   "+test=marker_shift"
   ],
   "timescale": "1ns/1ps"
  },

@@ -22,6 +22,9 @@ The plan's revision for release 1.2, which saturates the spectrum to
 (R15 to R18).
 R18 corrects the reason given for that change, and R15 to R17 name the ECO
 runs and checks that must pass before release 1.2.
+A reading of release 1.2 at its ports and in its flow gave F22 to F25,
+which release 1.3 fixes in the RTL and the flow with a new layout that
+also takes the saturation into the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +358,39 @@ runs and checks that must pass before release 1.2.
      - An ICGx4 model beside the ICGx1's in sim/models, and one script that
        writes the kit's cell models for both gate-level benches.
      - the project's scan shift simulation on route-6 and route-8
+   * - F22
+     - The rotator turned channel k by phi + k s, so a fractional delay
+       turned each channel against the integer delay. The unit delayed the
+       station by D - F / 2\ :sup:`32`, which jumps by nearly two samples at
+       each carry under a positive rate.
+     - high
+     - Channel k turns by phi - k s. Each recurrence stays one 32-bit add,
+       the rising one on a negated slope registered at the frame's load.
+     - bench run frac_delay; the model's tone check
+   * - F23
+     - A commit written before the first marker waited for a tick that only
+       the stream brings, and held every later write, so a master that
+       commits before it starts the stream hung.
+     - high
+     - With no frame timing a commit is applied at once and acknowledged,
+       and window 0 steps it at its tick.
+     - bench run commit_idle
+   * - F24
+     - In shift, clk_cfg is clk_core and took the two-cycle marker error
+       at two edges, so a clear at the second edge lost against the same
+       marker.
+     - low
+     - The marker error stands one cycle when cfg_phase is high in two
+       cycles in a row, which happens in shift alone.
+     - bench run marker_shift
+   * - F25
+     - The SDC carried from synthesis kept the hold false path from both
+       reset pins, so the flow's repair never timed their hold against
+       shift's budget as func_a.sdc intends.
+     - medium
+     - The clock stage removes that exception before it reads func_a.sdc
+       again, and fails unless both reset pins have a timed hold path.
+     - clock stage of route-11 (both pins timed); shift hold at sign-off
    * - R9
      - Taking the AO22's input straight from the divider's QN would flip
        clk_cfg's sense, so that clk_cfg rises one clk_core period away from

@@ -31,9 +31,14 @@ The word width W is a parameter (``--width``), 8 as the RTL is built.
 It compares the FFT with numpy's FFT and the real split with numpy's real
 FFT on random windows (within 5 and 7 LSB), the phasor table with the exact
 cosine and sine, and a known saturating case.
-It was seen to fail on three wrong models: the bit reversal left out (FFT
+It also measures the phase of a tone's channel 1,000 for five delays
+D + F / 2\ :sup:`32` and compares it with the ideal tone delayed by as much,
+within 2 degrees.
+It was seen to fail on four wrong models: the bit reversal left out (FFT
 error about 31 LSB), one phasor table entry off by 40 (error 0.079 against
-0.02) and the real split without its conjugate (error about 44 LSB).
+0.02), the real split without its conjugate (error about 44 LSB) and the
+rotator's slope added instead of subtracted (tone errors of 44.2, 88.2 and
+165.0 degrees).
 
 Testbench
 ---------
@@ -82,6 +87,8 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME`` and reads ``tests/cases/NAME``.
+``+test=A,B`` runs the two cases in turn, with both resets held low for 64
+cycles between them, because the sign-off takes at most twelve bench runs.
 The findings R1 to R8 are those of the design review.
 
 .. list-table::
@@ -165,16 +172,15 @@ The findings R1 to R8 are those of the design review.
 R4, R5 and R6 concern the floorplan, the port budgets and the power grid,
 and are covered by the placement checks and sign-off, not by the bench.
 
-Release 1.2
------------
+Symmetric range and release 1.3's fixes
+---------------------------------------
 
-The bench, model and cases of release 1.2 stand in ``eco/release-1.2.patch``,
-which ``make eco-tree`` applies to a copy of the tree.
-The model clips each part to [-7, 7], and every case's expected output is
-generated again from it, so each existing run checks the new range.
-The bench also fails any cycle in which ``spec_valid`` is high and a 4-bit
-part of ``spec_data`` is 1000, in every run.
-One run is added.
+The model clips each part to [-7, 7], and the bench fails any cycle in which
+``spec_valid`` is high and a 4-bit part of ``spec_data`` is 1000, in every
+run.
+Four cases cover the symmetric range and the three function fixes of release
+1.3 (the specification, sections Rotator and requantization, Model unit and
+Sample format and frame timing).
 
 .. list-table::
    :header-rows: 1
@@ -191,20 +197,42 @@ One run is added.
        exactly in range (for sh > 0 also through the rounding tie
        Y + h = -8 x 2\ :sup:`sh`), on both lanes, real and imaginary, so
        that each part carries code 1001 and never 1000
+     - R15
      -
+   * - frac_delay
+     - a quantized tone of 1,000 / 4,096 cycles a sample with sh = 13, and
+       windows 1 to 4 committed one frame ahead with D = 3,200, D + 1, D
+       with F = 0x80000000 and D with F = 0xF0000000, so that channel 1,000
+       turns by -45 degrees for half a sample and D + 15/16 gives the word
+       of D + 1
+     - F22
+     -
+   * - commit_idle
+     - markers held back until cycle 2,048; the six model registers written
+       and committed with no frame timing, then STATUS and all six
+       written again at once, the committed model read from the ACTIVE_*
+       registers and the new one from the shadow registers, and after the
+       stream starts the stepped ACTIVE_* values and windows 1 and 2 on the
+       committed model
+     - F23
+     -
+   * - marker_shift
+     - shift, markers on the grid, one extra marker in cycle y - 5, and a
+       STATUS read and a write of 0x4 whose E + 1 are both edge y; the read
+       sees MARKER_ERROR and a read 24 cycles later must not
+     - F24
      -
 
-``make eco-bench-release11`` runs this bench on release 1.1's RTL and on its
-final netlist: symmetric fails on both, as every other run does, since their
-expected words changed.
-On the patched copy the sign-off's coverage reaches 99.66% of lines and
-99.53% of branches, and its mutants 29 of 30 and 17 of 20, the same as
-release 1.1; no mutant of that draw falls in the new saturation.
-Two mutants of the saturation made by hand (1001 back to 1000, and the
-in-range test for -8 removed) were both caught by symmetric.
-
-All nine runs of release 1.1 together simulate about 156,000 clk_core cycles, in about
-three seconds.
+While no frame timing runs, a commit may stay pending for up to 8 cycles,
+and the bench does not judge READY in that time.
+``make bench-release12`` runs this bench on release 1.2's RTL (commit
+77f6e52 with its patch, taken from git): frac_delay, commit_idle and
+marker_shift fail there and the control run delay passes.
+marker_shift catches release 1.2 only with the marker in exactly cycle
+y - 5, so a change of one cycle in the bench's AXI4-Lite timing could hide
+the fault while the run still passes.
+frac_delay's words differ from release 1.2's in six words only, because
+sh = 13 rounds every channel but the tone and two harmonics to zero.
 
 Readings of the specification
 -----------------------------
@@ -384,10 +412,13 @@ so no test can catch them, and they stay as survivors.
        never acts.
      - Caught by reset_shift: RVALID of the held read stays high after the
        first clk_cfg edge of the reset, which the direct reset clears.
-   * - 108, ``commit_ack`` stuck at 0 in the commit's apply condition
+   * - 107, ``commit_ack`` stuck at 0 in the commit's apply condition at
+       the tick
      - A tick would apply the commit again while the acknowledge of the
        last one is still high.
      - Not visible. The acknowledge rises three cycles after a tick and
        falls once the request has fallen at the next clk_cfg edge, and the
        slave accepts no new commit while one is pending, so the acknowledge
-       is always low at the next tick, 1,024 cycles later.
+       is always low at the next tick, 1,024 cycles later. A commit applied
+       with no frame timing is acknowledged long before the first tick,
+       which comes 496 cycles after the first marker.

@@ -12,6 +12,46 @@ import sdu_model as model
 FFT_BOUND = 5.0
 SPLIT_BOUND = 7.0
 ROTATE_BOUND = 0.02
+DELAY_PHASE_BOUND = 2.0
+
+# tone of the fractional delay check, in cycles per sample, and its channel
+TONE_CHANNEL = 1000
+TONE_FREQUENCY = TONE_CHANNEL / 4096
+TONE_AMPLITUDE = 2.6
+TONE_PHASE = 0.7
+
+
+def tone_codes(start, count):
+    """2-bit codes of the test tone from sample start on, thresholds at -2, 0 and +2."""
+    n = np.arange(start, start + count)
+    x = TONE_AMPLITUDE * np.cos(2 * math.pi * TONE_FREQUENCY * n + TONE_PHASE)
+    return (x >= -2).astype(np.int64) + (x >= 0) + (x >= 2)
+
+
+def tone_channel(delay_int, delay_frac, width, shift=13):
+    """Channel TONE_CHANNEL of window 1 for a delay, ahead of the shift's rounding."""
+    window = tone_codes(4096 - delay_int, 4096) * 2 - 3
+    z_re, z_im = model.fft_input(window, width)
+    f_re, f_im = model.fft2048(z_re, z_im, width)
+    x_re, x_im = model.real_split(f_re, f_im, width)
+    y_re, y_im = model.rotate_rounded(x_re, x_im, 0, delay_frac >> 12, shift)
+    half = 1 << (shift - 1)
+    return complex(y_re[TONE_CHANNEL] - half, y_im[TONE_CHANNEL] - half)
+
+
+def check_fractional_delay(width, delay_int=3200):
+    """Phase of the tone channel against the ideal tone delayed by D + F / 2^32."""
+    ok = True
+    for delay, frac in ((delay_int, 0), (delay_int + 1, 0), (delay_int, 0x80000000),
+                        (delay_int, 0xF0000000), (delay_int + 1, 0x40000000)):
+        measured = np.angle(tone_channel(delay, frac, width))
+        ideal = TONE_PHASE - 2 * math.pi * TONE_FREQUENCY * (delay + frac / 2.0 ** 32)
+        error = (math.degrees(measured - ideal) + 180.0) % 360.0 - 180.0
+        if abs(error) > DELAY_PHASE_BOUND:
+            print("check_model: delay %d + 0x%08x turns channel %d %.1f degrees from the delayed tone"
+                  % (delay, frac, TONE_CHANNEL, error))
+            ok = False
+    return ok
 
 
 def check(width, seed=1, trials=4):
@@ -60,6 +100,9 @@ def check(width, seed=1, trials=4):
     words = model.frame_spectrum(np.full(4096, -3), 0, 0, 0, width)
     if words[0] & 0xFF != 0x99:
         print("check_model: negative DC saturation case gives %04x" % words[0])
+        ok = False
+
+    if not check_fractional_delay(width):
         ok = False
     return ok
 

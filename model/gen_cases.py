@@ -9,6 +9,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import check_model  # noqa: E402
 import sdu_model as model  # noqa: E402
 from sdu_model import (  # noqa: E402
     REG_ID, REG_CONTROL, REG_STATUS, REG_DELAY_INT, REG_DELAY_FRAC,
@@ -50,6 +51,7 @@ class Run:
         self.codes = self.rng.integers(0, 256, self.cycles).astype(np.int64)
         self.events = []
         self.init_clk_sel = 0
+        self.first_marker = 0
 
     # event helpers
     def write(self, cycle, addr, data, strobe=0xF, expect=None, near_tick=False):
@@ -75,6 +77,13 @@ class Run:
             self.write(cycle, REG_CONTROL, 1)
             cycle += step
         return cycle
+
+    def hold_markers(self, first_marker):
+        """Drops every grid marker ahead of first_marker, so that no frame timing runs until then."""
+        assert first_marker % FRAME_CYCLES == 0
+        self.first_marker = first_marker
+        for cycle in range(0, first_marker, FRAME_CYCLES):
+            self.control(cycle, EV_MARKER_DROP)
 
     def set_window(self, q, delay, window_codes):
         """Places 4,096 sample codes as the window of q (first epoch, constant delay)."""
@@ -105,8 +114,8 @@ def simulate(run, width, counter=None):
     unit = model.ModelUnit()
     records = []
     windows = []
-    epoch_t0 = 0
-    pending_t0 = 0
+    epoch_t0 = run.first_marker
+    pending_t0 = run.first_marker
     q = 0
     held = []
     deferred = []
@@ -699,8 +708,71 @@ def run_symmetric(width):
     return run
 
 
+def run_frac_delay():
+    run = Run("frac_delay", 5, 1111)
+    flat = check_model.tone_codes(0, run.cycles * 4)
+    run.store_sample_codes(flat)
+
+    # windows 1 to 4 at D, D + 1, D + 1/2 and D + 15/16, channel 1000 on the tone
+    delay = 3200
+    run.program(700, delay_int=delay, delay_frac=0, delay_rate=0, phase=0, phase_rate=0, shift=13)
+    run.program(FRAME_CYCLES + 700, delay_int=delay + 1)
+    run.program(FRAME_CYCLES * 2 + 700, delay_int=delay, delay_frac=0x80000000)
+    run.program(FRAME_CYCLES * 3 + 700, delay_frac=0xF0000000)
+    for q in range(1, 5):
+        run.read(FRAME_CYCLES * q + 800, REG_ACTIVE_DELAY_FRAC)
+    return run
+
+
+def run_commit_idle():
+    run = Run("commit_idle", 5, 1212)
+    first_marker = FRAME_CYCLES * 2
+    run.hold_markers(first_marker)
+
+    # A commit with no frame timing applies at once, so the write after it is
+    # accepted within a few cycles and the later writes leave the active
+    # model alone.
+    cycle = run.program(100, delay_int=2900, delay_frac=0x40000000, delay_rate=0x20000000,
+                        phase=0x10000000, phase_rate=0x03000000, shift=9)
+    run.write(cycle - 7, REG_STATUS, 0x4)
+    run.program(cycle, delay_int=5000, delay_frac=0x11111111, delay_rate=-0x10000000,
+                phase=0x7FFFFFFF, phase_rate=0x00100000, shift=4, commit=False)
+    cycle += 80
+    for addr in (REG_CONTROL, REG_STATUS, REG_ACTIVE_DELAY_INT, REG_ACTIVE_DELAY_FRAC,
+                 REG_ACTIVE_PHASE, REG_DELAY_INT, REG_SHIFT, REG_FRAME_COUNT):
+        run.read(cycle, addr)
+        cycle += 10
+
+    # the first tick steps the committed model, window 0 included
+    for frame in range(1, 3):
+        base = first_marker + FRAME_CYCLES * (frame - 1)
+        run.read(base + 100, REG_STATUS)
+        for addr in (REG_ACTIVE_DELAY_INT, REG_ACTIVE_DELAY_FRAC, REG_ACTIVE_PHASE, REG_FRAME_COUNT):
+            run.read(base + 700, addr)
+    return run
+
+
+def run_marker_shift():
+    run = Run("marker_shift", 4, 1313)
+    run.program(100, delay_int=2500, delay_frac=0x60000000, delay_rate=0x01000000,
+                phase=0x30000000, phase_rate=0x02000000, shift=8)
+    run.control(1400, EV_TEST_MODE, 19, 1)
+    run.read(FRAME_CYCLES * 2 + 200, REG_STATUS)
+
+    # In shift clk_cfg is clk_core. The read and the clear both have E + 1 at
+    # edge y = clear + 2, and the extra marker stands in cycle y - 5, so it is
+    # seen at edge y - 1 alone and the clear must hold.
+    clear = FRAME_CYCLES * 2 + 800
+    run.control(clear - 2, EV_MARKER_EXTRA)
+    run.read(clear, REG_STATUS)
+    run.write(clear, REG_STATUS, 0x4)
+    run.read(clear + 24, REG_STATUS)
+    run.read(clear + 100, REG_FRAME_COUNT)
+    return run
+
+
 RUNS = ["workload", "clock_switch", "delay", "rate", "reset_core", "reset_axi", "reset_shift", "axi",
-        "saturate", "symmetric"]
+        "saturate", "symmetric", "frac_delay", "commit_idle", "marker_shift"]
 
 
 def build(name, width):
@@ -719,7 +791,6 @@ def main():
     parser.add_argument("runs", nargs="*", default=RUNS)
     args = parser.parse_args()
 
-    import check_model
     if not check_model.check(args.width):
         print("model self-check failed, no cases written")
         return 1

@@ -13,6 +13,7 @@ module sdu_tb;
 
     // timing tolerances, in clk_core cycles
     localparam int PENDING_BLUR = 24;
+    localparam int IDLE_COMMIT_BLUR = 8;
 
     // BVALID and RVALID rise one clk_cfg edge after the handshake edge
     localparam int RESPONSE_LAG = 1;
@@ -419,8 +420,15 @@ module sdu_tb;
             exp_bresp = ev_kind(write_event)[5] ? 2'b10 : 2'b00;
             b_addr = ev_addr(write_event);
             b_abandoned = 1'b0;
-            if (ev_addr(write_event) == 8'h04 && ev_kind(write_event)[0] && ev_data(write_event)[0] && !ev_kind(write_event)[5])
-                pending = 1;
+            // with no frame timing a commit applies at once
+            if (ev_addr(write_event) == 8'h04 && ev_kind(write_event)[0] && ev_data(write_event)[0] && !ev_kind(write_event)[5]) begin
+                if (running) begin
+                    pending = 1;
+                end else begin
+                    pending = 2;
+                    pending_until = next_cycle + IDLE_COMMIT_BLUR;
+                end
+            end
             write_busy = 1'b0;
             s_axi_awvalid = 1'b0;
             s_axi_wvalid = 1'b0;
@@ -632,6 +640,10 @@ module sdu_tb;
             end
             core_next++;
         end
+        // the first marker after reset starts the frame timing
+        if (marker && rst_n)
+            running = 1'b1;
+
         if (n == reset_until) begin
             rst_n = 1'b1;
             core_reset_change = 1'b1;
@@ -719,10 +731,7 @@ module sdu_tb;
         end
     end
 
-    initial begin
-        string dir;
-        int    n;
-
+    task automatic clear_state();
         errors = 0;
         first_error_cycle = 0;
         settled = 1'b0;
@@ -737,7 +746,7 @@ module sdu_tb;
         reset_until = -1;
         axi_reset_end = -1;
         pending = 0;
-        running = 1'b1;
+        running = 1'b0;
         b_level = 1'b1;
         r_level = 1'b1;
         align = 1'b0;
@@ -765,14 +774,15 @@ module sdu_tb;
         axi_reset_edges = 1000;
         core_reset_ever = 1'b0;
         axi_reset_ever = 1'b0;
+    endtask
 
-        // inputs at rest, both resets asserted
+    // inputs at rest, both resets asserted
+    task automatic rest_inputs();
         rst_n = 1'b0;
         s_axi_aresetn = 1'b0;
         test_mode = 1'b0;
         scan_en = 1'b0;
         scan_in = 4'b0000;
-        clk_sel = 2'b00;
         samp_data = 8'h00;
         samp_frame = 1'b0;
         s_axi_awvalid = 1'b0;
@@ -784,14 +794,12 @@ module sdu_tb;
         s_axi_arvalid = 1'b0;
         s_axi_araddr = 8'h00;
         s_axi_rready = 1'b1;
+    endtask
 
-        axi_trace = $test$plusargs("axi_trace");
-
-        // case files
-        if (!$value$plusargs("test=%s", test_name)) begin
-            $display("BENCH FAIL: no +test=NAME");
-            $finish;
-        end
+    task automatic load_case(input string name);
+        string dir;
+        int    n;
+        test_name = name;
         dir = {"tests/cases/", test_name, "/"};
         for (n = 0; n < MAX_EVENTS; n++)
             events[n] = '1;
@@ -824,6 +832,11 @@ module sdu_tb;
         core_next = 0;
         request = int'(clk_sel[0]);
         $display("test %s: %0d cycles, %0d events, clk_sel %0d", test_name, end_cycle, event_count, clk_sel[0]);
+    endtask
+
+    // one case from the release of both resets to its last cycle
+    task automatic run_case();
+        int n;
 
         // The mux has no reset and settles within three cycles of each
         // source, so nothing is judged before five scan_clk cycles.
@@ -869,10 +882,56 @@ module sdu_tb;
         end
         if (min_phase_ps < 444.0)
             fail($sformatf("clk_core phase of %0.1f ps", min_phase_ps));
-        if (errors == 0)
+    endtask
+
+    // A run can hold several cases, as +test=NAME,NAME. Each later case starts
+    // from both resets held for 64 cycles, and its clock is selected while
+    // they are still held.
+    initial begin
+        string list;
+        string names[$];
+        int    first;
+        int    failed;
+        int    n;
+
+        clear_state();
+        rest_inputs();
+        clk_sel = 2'b00;
+        axi_trace = $test$plusargs("axi_trace");
+
+        if (!$value$plusargs("test=%s", list)) begin
+            $display("BENCH FAIL: no +test=NAME");
+            $finish;
+        end
+        first = 0;
+        for (n = 0; n <= list.len(); n++) begin
+            if (n == list.len() || list.getc(n) == ",") begin
+                names.push_back(list.substr(first, n - 1));
+                first = n + 1;
+            end
+        end
+
+        failed = 0;
+        foreach (names[i]) begin
+            if (i > 0) begin
+                settled = 1'b0;
+                rest_inputs();
+                repeat (64) @(negedge clk_obs);
+                clear_state();
+            end
+            load_case(names[i]);
+            run_case();
+            if (errors == 0) begin
+                $display("case %s passed", test_name);
+            end else begin
+                $display("BENCH FAIL %s: %0d mismatches, first at cycle %0d", test_name, errors, first_error_cycle);
+                failed++;
+            end
+        end
+        if (failed == 0)
             $display("BENCH PASS");
         else
-            $display("BENCH FAIL %s: %0d mismatches, first at cycle %0d", test_name, errors, first_error_cycle);
+            $display("BENCH FAIL: %0d of %0d cases failed", failed, names.size());
         $finish;
     end
 
