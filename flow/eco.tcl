@@ -26,6 +26,13 @@ report_worst_slack -min -digits 1
 # repair_design works to the margins of flow/config.mk, because the
 # global-route estimate reads low on long nets that detailed routing
 # bends round the macros.
+# It reads low on nets with many sinks too. An 82-sink net behind a BUFx10
+# passed the estimate at SS and came out at 318 ps at SS and 330 ps at FF
+# against 320 after detailed routing (run route-11), and three of the four
+# nets next in slew at FF (270 to 295 ps) had more than 64 sinks too, so
+# every net is held to 64 sinks here. The sign-off's SDCs set no fanout
+# limit, and scan_en's leaf nets, with 48 sinks each, stay as built.
+set_max_fanout 64 [current_design]
 global_route -start_incremental
 repair_design_helper
 
