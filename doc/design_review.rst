@@ -390,7 +390,8 @@ also takes the saturation into the RTL.
      - medium
      - The clock stage removes that exception before it reads func_a.sdc
        again, and fails unless both reset pins have a timed hold path.
-     - clock stage of route-11 (both pins timed); shift hold at sign-off
+     - clock stage of route-11 and route-12 (both pins timed); hold in
+       shift from both pins on route-12 (risks-12)
    * - R9
      - Taking the AO22's input straight from the divider's QN would flip
        clk_cfg's sense, so that clk_cfg rises one clk_core period away from

@@ -1,3 +1,200 @@
+Release 1.3
+===========
+
+Release 1.3 mends three faults of release 1.2's function and one of its
+flow, and is laid out again from synthesis rather than patched into
+release 1.2's database:
+
+- Channel k is turned by exp(j 2 pi (phi - k s)), so a fractional delay
+  turns every channel the same way as the integer delay and D + F / 2^32 is
+  continuous through each carry into D (the specification, sections
+  Rotator and requantization, and Model unit).
+- A commit written while no frame timing runs, from reset until the first
+  marker, applies at once, and window 0 is the first to use it; the writes
+  that a pending commit holds are then accepted within a bounded number of
+  cycles whether or not a stream runs (the interface, Requests that meet).
+- One wrong marker sets STATUS.MARKER_ERROR at exactly one clk_cfg edge in
+  every mode, shift included, so a clear that follows a read that saw it
+  leaves it clear.
+- The flow's repair after the clock tree times hold from rst_n and
+  s_axi_aresetn with shift's budget, as constraints/func_a.sdc says.
+
+Each part of the spectrum is saturated to [-7, 7] in the RTL, as release
+1.2 made it by its ECO, so the spare-gate ECO is no longer built; its
+scripts stay in the tree and run at commit 77f6e52 (the README).
+
+Release 1.3 is the design database of run route-12, which ``make signoff
+NUM_CORES=12`` built in one go from a clean clone of commit 5acbd55 with
+build/ empty; commit 94c9bb4 adds its views and signs it off (signoff-17).
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Result
+   * - ``rtl/rotator_phase.sv``: the rising recurrence adds the negated
+       slope, registered when the model is loaded, and the falling one
+       starts at phi - 1,024 s; each stays one 32-bit add. The reference
+       model and the cases follow.
+     - A fractional delay turned channel k by +k F / 2^44 turn, the
+       opposite of the integer delay (design review F22).
+     - frac_delay passes and fails on release 1.2; the model's tone check
+       measures a tone channel against the ideal delayed tone.
+   * - ``rtl/model_step.sv``: while no frame timing runs, a pending commit
+       is applied and acknowledged within 8 cycles of its write.
+     - A commit before the first marker held every later write until the
+       stream started (F23).
+     - commit_idle passes and fails on release 1.2.
+   * - ``rtl/model_step.sv``: a wrong marker is held one cycle when
+       clk_cfg is clk_core and two cycles otherwise.
+     - In shift one marker set MARKER_ERROR at two clk_cfg edges, and the
+       second won over a clear (F24).
+     - marker_shift passes and fails on release 1.2.
+   * - ``flow/clock_repair.tcl`` removes the hold exception from the reset
+       pins that the SDC carries from synthesis before reading
+       func_a.sdc again, and stops unless each reset pin has a timed hold
+       path; ``flow/eco.tcl`` holds every net to 64 sinks ahead of
+       detailed routing.
+     - The repair never saw hold from the reset pins (F25); an 82-sink net
+       broke the slew limit at FF in the first layout (route-11).
+     - Before the repair rst_n had -58.9 ps and s_axi_aresetn -42.9 ps of
+       hold in shift; the sign-off's electrical check passes.
+   * - The saturation of release 1.2's patch is part of the RTL, model,
+       cases and bench.
+     - A new layout carries it in place of the spare-gate ECO.
+     - symmetric passes.
+
+Sign-off verdict
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - route-12
+     - ``make signoff NUM_CORES=12`` in one go from a clean clone of
+       5acbd55 with build/ empty
+     - every project check passes, the three directed runs fail on
+       release 1.2's RTL; the sign-off fails on rebuilt alone, since that
+       commit held release 1.1's views (29 checks pass)
+   * - signoff-17
+     - ``signoff run signoff/sdu.toml --record`` on route-12 from a clean
+       checkout of 94c9bb4, which holds route-12's views
+     - SIGNOFF PASS: 29 checks pass, lock and rebuilt (14 of 14) among
+       them; record not applicable, since the run wrote runs/signoff.csv
+
+Figures
+-------
+
+Figures that rest on the SRAM macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.3
+     - Run
+   * - frame cadence, shortest clk_core phase, clock switch
+     - 1,024 cycles, at least 444 ps, at most 7 slow cycles
+     - 1,024 cycles, 444 ps, 4.53 cycles
+     - signoff-17 bench
+   * - bench and gate-level runs
+     - all pass
+     - 12 runs pass on the RTL, the synthesized and the final netlist
+       (bench 17 of 17, gatesim 24 of 24); frac_delay, commit_idle and
+       marker_shift fail on release 1.2's RTL
+     - signoff-17, route-12
+   * - coverage, lines and branches
+     - 90%
+     - 99.66% and 99.53%
+     - signoff-17
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 17 of 20
+     - signoff-17
+   * - cells
+     -
+     - 64,287 synthesized, 71,781 placed logic cells
+     - signoff-17
+   * - SLVT share
+     - at most 25%
+     - 4.1% of the final logic cells
+     - route-12, ``make check-vt-final``
+   * - scan chains
+     - 4 of at most 3,000 flops
+     - 4 of 2,104
+     - route-12, ``make check-scan``
+   * - setup, every mode at SS and FF
+     - slack 0
+     - +17.1 ps (func_a, SS)
+     - signoff-17
+   * - hold, every mode at SS and FF
+     - slack 0
+     - +7.7 ps (FF), +31.5 ps at SS
+     - signoff-17
+   * - hold from the reset pins in shift
+     - timed by the flow's repair
+     - rst_n -58.9 ps and s_axi_aresetn -42.9 ps before the repair at the
+       clock stage; +253.3 and +266.8 ps at SS, +135.6 and +160.7 ps at FF
+       on the final database
+     - route-12
+   * - clk_core insertion and skew, func_a and func_b
+     - 350 and 80 ps
+     - 343.4 and 58.5 ps at SS, 207.2 and 43.4 ps at FF (func_a); 343.7
+       and 207.8 ps of insertion in func_b
+     - route-12, ``make check-clock-final``
+   * - clk_cfg insertion and skew, func_a and func_b
+     - 420 and 80 ps
+     - 381.5 and 37.3 ps at SS, 214.5 and 24.0 ps at FF (func_a); 381.7
+       and 215.1 ps of insertion in func_b
+     - route-12, ``make check-clock-final``
+   * - clock slew at register pins, TT
+     - 60 ps
+     - 54.2 ps
+     - signoff-17
+   * - slew, capacitance and fanout
+     - Liberty and SDC limits
+     - met; worst slew 300.1 ps at SS against 320
+     - signoff-17
+   * - routing, DRC and LVS
+     - clean
+     - no router marker, no deck marker outside the classes that stock
+       blocks break too, LVS passes
+     - signoff-17
+   * - static drop
+     - at most 2.5% a rail
+     - 2.38% on VDD and 1.94% on VSS (estimate)
+     - signoff-17
+   * - power on the workload at TT
+     -
+     - 208.7 mW in func_a, 194.7 mW in func_b (estimates)
+     - signoff-17, ``make risks`` on route-12
+
+Open items
+----------
+
+signoff/pending is empty.
+marker_shift catches release 1.2 only with the wrong marker in exactly
+cycle y - 5, frac_delay's words differ from release 1.2's in six words,
+and commit_idle leaves READY unjudged for 8 cycles after a commit with no
+frame timing (doc/verification.rst).
+No ATPG or fault-coverage run was made, since no such tool is on this
+machine.
+
+CI
+--
+
+CI runs ``make ci`` on a clean clone with an empty HOME.
+
+
+
 Release 1.2
 ===========
 

@@ -65,10 +65,11 @@ Nothing in the datapath stalls.
 Size
 ----
 
-The planned size is the synthesized one, 63,986 cells including the 24
+The planned size is the synthesized one, 64,311 cells including the 24
 macros, which replaces the first estimate of 50,000.
-The figure comes from the flat synthesized netlist of the RTL at commit
-44c8935 with ``FFT_WIDTH`` 8, counted by ``scripts/cell_count.py``.
+The figure comes from the flat synthesized netlist of run route-12 (RTL at commit
+7f11471, release 1.3) with ``FFT_WIDTH`` 8, counted by
+``scripts/cell_count.py``.
 Registers, clock gates and macros keep their instance names in that netlist,
 so their units are exact.
 A gate is counted with the unit whose net it drives, or else with the unit
@@ -86,37 +87,37 @@ can move by about a hundred cells.
      - Macros
    * - Input and delay buffer
      - ``u_delay``
-     - 5,274
+     - 5,268
      - 8.2%
      - 1,266
      - 8
    * - FFT
      - ``u_fft``
-     - 39,773
-     - 62.2%
+     - 40,037
+     - 62.3%
      - 4,634
      - 12
    * - Reorder and real split
      - ``u_reorder``
-     - 8,007
-     - 12.5%
+     - 7,841
+     - 12.2%
      - 1,141
      - 4
    * - Rotator
      - ``u_rotator``
-     - 8,507
-     - 13.3%
-     - 706
+     - 8,737
+     - 13.6%
+     - 727
      - 0
    * - Model unit
      - ``u_model``
-     - 2,357
+     - 2,361
      - 3.7%
-     - 676
+     - 678
      - 0
    * - Clocking
      - ``u_clock``
-     - 68
+     - 67
      - 0.1%
      - 36
      - 0
@@ -128,9 +129,9 @@ can move by about a hundred cells.
      - 0
    * - Total
      -
-     - 63,986
+     - 64,311
      - 100%
-     - 8,459
+     - 8,482
      - 24
 
 Sample format and frame timing

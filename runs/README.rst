@@ -7,8 +7,9 @@ func_a unless the row says otherwise; figures that involve the SRAM macros
 rest on their typical-only views and are estimates.
 The records beside this table give the cause and the fix.
 runs/signoff.csv holds the sign-off's main figures for its record check; it
-is written by ``signoff run signoff/sdu.toml --record`` (run signoff-12) and
-``signoff run signoff/sdu_eco.toml --record`` (run signoff-14), not by hand.
+is written by ``signoff run signoff/sdu.toml --record`` (run signoff-17,
+release 1.3) and ``signoff run signoff/sdu_eco.toml --record`` (run
+signoff-14, release 1.2, at commit 77f6e52), not by hand.
 Its first column names the configuration, and each configuration's
 --record writes its own rows and leaves the other's as they are.
 
@@ -778,3 +779,73 @@ Its first column names the configuration, and each configuration's
      -
      - 10 passed, 0 failed, 9.7 min
      - ci.rst
+   * - route-11
+     - 7f11471 (release 1.3)
+     - ``make signoff NUM_CORES=12`` in one go from a clean clone of
+       7f11471 with build/ empty
+     - +14.4
+     - 0.0
+     - +8.8 at FF, +31.7 in shift at SS
+     - none
+     - drc clean, 0 router markers
+     - exit 2 in 72 min; 64,287 cells synthesized; the clock stage timed
+       hold from both reset pins (rst_n -58.9 ps, s_axi_aresetn -42.9 ps
+       before its repair); SIGNOFF FAIL on electrical (17 pins of an
+       82-sink net at 330 ps at FF against 320) and on rebuilt (release
+       1.1's views); every project check passes
+     - release13.rst
+   * - route-11b
+     - 7f11471, flow of 5acbd55
+     - route-11's database resumed at global route with every net held to
+       64 sinks
+     - +1.1 at global route
+     -
+     - +40.4 at global route
+     - none
+     -
+     - the ECO added 217 cells and mended 18 fanout misses; the machine
+       was replaced during detailed routing, and the run left no result
+     - release13.rst
+   * - route-12
+     - 7f11471, flow of 5acbd55
+     - ``make signoff NUM_CORES=12`` in one go from a clean clone of
+       5acbd55 with build/ empty
+     - +17.1
+     - 0.0
+     - +7.7 at FF, +31.5 at SS
+     - none, 549,810 um
+     - drc clean, 0 router markers, 441,090 um
+     - exit 2 in 85 min; SIGNOFF FAIL on rebuilt alone (release 1.1's
+       views), 29 pass, electrical among them (worst slew 300.1 ps at SS);
+       every project check passes, and frac_delay, commit_idle and
+       marker_shift fail on release 1.2's RTL (bench-release12)
+     - release13.rst
+   * - signoff-17
+     - 7f11471, views of route-12 (94c9bb4)
+     - ``signoff run signoff/sdu.toml --record -j 12`` on route-12 from a
+       clean checkout of 94c9bb4
+     - +17.1
+     - 0.0
+     - +7.7 at FF
+     - none
+     - drc clean
+     - SIGNOFF PASS, 29 pass, lock 2 of 2 and rebuilt 14 of 14 among
+       them; record not applicable (it wrote runs/signoff.csv)
+     - release13.rst
+   * - risks-12
+     - 7f11471, flow of 5acbd55
+     - ``scripts/risk_report.sh`` (``make risks``) on route-12's final
+       database and signoff-17's folder, with the hold block giving the
+       reset pins' hold in shift
+     - +56.8 at the rising phase recurrence
+     -
+     - +31.5 in shift at SS; from rst_n +253.3 (SS) and +135.6 (FF), from
+       s_axi_aresetn +266.8 and +160.7
+     -
+     -
+     - every block computed; macros at both ends within 350 ps (east end
+       +22.6 ps in func_b at SS); 5,653 hold buffers; power 207.9 mW in
+       func_a and 194.7 mW in func_b at TT (estimates); on a copy of the
+       logs without the s_axi_aresetn line, the summary fails block 5
+       (exit 1)
+     - doc/risks.rst

@@ -170,6 +170,12 @@ def hold(logs, reports):
         print(f"  {mode:6} {corner:4} {float(slack):7.1f} ps  {start} -> {end}"
               f"{' (estimate)' if kind == 'estimate' else ''}")
         print(f"  {'':12}sign-off: {', '.join(signed) if signed else 'not in the report'}")
+        resets = risk_lines(logs, mode, corner, "hold", "RESET")
+        if len(resets) != (2 if mode == "shift" else 0):
+            raise Missing(f"{mode} {corner}: {len(resets)} RESET lines")
+        for line in resets:
+            port, slack, start, end, kind = match(r"RESET (\S+) slack ([-\d.]+) start (\S+) end (\S+) (\S+)$", line)
+            print(f"  {'':12}from {port}: {float(slack):.1f} ps to {end}")
     if len(buffers) != 1:
         raise Missing(f"the sessions count different hold buffers: {buffers}")
     total, *masters = buffers.pop().split()

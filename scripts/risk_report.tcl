@@ -170,6 +170,14 @@ proc phase {} {
 proc hold {} {
     report_end HOLD [worst_path -path_delay min]
 
+    # In shift the reset pins are timed for hold with the shift budget; the
+    # functional modes hold them false, so there is no path to report.
+    if {[setting SDU_MODE] == "shift"} {
+        foreach port {rst_n s_axi_aresetn} {
+            report_end "RESET $port" [worst_path -path_delay min -from [get_ports $port]]
+        }
+    }
+
     # hold buffers, as repair_timing names them
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
