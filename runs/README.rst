@@ -849,3 +849,17 @@ Its first column names the configuration, and each configuration's
        logs without the s_axi_aresetn line, the summary fails block 5
        (exit 1)
      - doc/risks.rst
+   * - route-13
+     - 7f11471, flow of 5acbd55
+     - ``make signoff NUM_CORES=12`` in one go from a clean clone of
+       4b37b30 with build/ empty
+     - +17.1
+     - 0.0
+     - +7.7 at FF, +31.5 at SS
+     - none, 549,810 um
+     - drc clean, 0 router markers, 441,090 um
+     - exit 0 in 77 min; SIGNOFF PASS, 30 pass, lock 2 of 2, rebuilt 14
+       of 14, record 18 of 18; final DEF and netlist equal route-12's, the
+       SPEF but for its date line; clock figures equal; every project check
+       passes, and the three directed runs fail on release 1.2's RTL
+     - release13.rst

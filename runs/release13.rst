@@ -117,3 +117,23 @@ Its views were committed (94c9bb4), and ``signoff run signoff/sdu.toml
 --record -j 12`` on route-12 from a clean checkout of that commit gave
 SIGNOFF PASS with 29 checks, lock and rebuilt (14 of 14) among them (run
 signoff-17), and wrote runs/signoff.csv.
+
+Repeat (route-13)
+-----------------
+
+``make signoff NUM_CORES=12`` ran in one go from a clean clone of commit
+4b37b30, which adds signoff-17's record, with build/ empty, and exited 0
+after 77 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sdu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its final DEF and netlist have the same checksums as route-12's
+(a007b3e0 and ec9480b1 by md5sum), and its SPEF differs only in the
+``*DATE`` line.
+The project's clock check printed the same table as on route-12, and every
+project check passed, with the bench on release 1.2's RTL failing where it
+must.
