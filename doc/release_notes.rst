@@ -26,6 +26,10 @@ scripts stay in the tree and run at commit 77f6e52 (the README).
 Release 1.3 is the design database of run route-12, which ``make signoff
 NUM_CORES=12`` built in one go from a clean clone of commit 5acbd55 with
 build/ empty; commit 94c9bb4 adds its views and signs it off (signoff-17).
+A second ``make signoff NUM_CORES=12`` in one go, from a clean clone of
+4b37b30 (which adds signoff-17's record) with build/ empty, rebuilt it
+(route-13): the final DEF and netlist are equal, the SPEF is equal but for
+its date line, and the sign-off and every project check pass.
 
 What changed
 ------------
@@ -88,6 +92,12 @@ Sign-off verdict
        checkout of 94c9bb4, which holds route-12's views
      - SIGNOFF PASS: 29 checks pass, lock and rebuilt (14 of 14) among
        them; record not applicable, since the run wrote runs/signoff.csv
+   * - route-13
+     - ``make signoff NUM_CORES=12`` in one go from a clean clone of
+       4b37b30 with build/ empty
+     - SIGNOFF PASS: 30 checks pass, lock, rebuilt (14 of 14) and record
+       (18 of 18) among them; every project check passes, the three
+       directed runs fail on release 1.2's RTL; the command exits 0
 
 Figures
 -------

@@ -35,6 +35,12 @@ every check of the sign-off but rebuilt, which failed only because that
 commit still held release 1.1's views. On route-12,
 `signoff run signoff/sdu.toml --record`, from a clean checkout of the
 commit that holds its views, gives **SIGNOFF PASS** (run signoff-17).
+`make signoff NUM_CORES=12` in one go from a clean clone of 4b37b30, the
+commit that adds signoff-17's record, with build/ empty (run route-13,
+77 minutes) ended with **SIGNOFF PASS** (30 checks, lock, rebuilt 14 of 14
+and record 18 of 18 among them) and every project check passing, and
+exited 0; its final DEF and netlist equal route-12's, and its SPEF does
+but for the date line.
 Every release 1.3 figure below comes from route-12 and signoff-17; the
 runs are recorded in [runs/](runs/README.rst), release 1.3's own in
 runs/release13.rst. Release notes: doc/release_notes.rst.
@@ -82,7 +88,7 @@ that fails on release 1.2's RTL (`make bench-release12`).
 | Hold buffers | | 5,653 (BUFx2): 5,269 at the clock stage, 384 at global route | route-12 |
 | Global-route overflow | none, platform derates | none, 549,810 um | route-12 |
 | Detailed routing markers | none | 0; 441,090 um, 690,238 vias | route-12 |
-| Repeatable build | the same database from the same commit | route-12's views pass rebuilt (14 of 14); route-11 and route-12 agree to the count up to global route | signoff-17, route-12 |
+| Repeatable build | the same database from the same commit | route-13's final DEF and netlist equal route-12's, its SPEF but for the date line; rebuilt passes (14 of 14) | route-13 |
 | DRC (kit deck) and LVS | clean | no marker outside the classes that stock blocks break too; LVS passes | signoff-17 |
 | Setup, every mode, SS and FF, extracted | slack 0 | +17.1 ps worst (func_a, SS); func_b +104.8, shift +23.9 at SS | signoff-17 |
 | Hold, every mode, SS and FF, extracted | slack 0 | +7.7 ps worst (FF, every mode); +31.5 ps at SS | signoff-17 |
@@ -108,7 +114,7 @@ route, the hand-off views (views/, `make views`), the known risks
 (doc/risks.rst) and the integration notes (doc/integration.rst). Every
 check of the sign-off and every project check passes on route-12
 (signoff-17, and route-12's own `make signoff`, which failed only rebuilt
-before its views were committed).
+before its views were committed) and on route-13, which rebuilds it.
 
 Open:
 
