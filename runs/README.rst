@@ -863,3 +863,25 @@ Its first column names the configuration, and each configuration's
        SPEF but for its date line; clock figures equal; every project check
        passes, and the three directed runs fail on release 1.2's RTL
      - release13.rst
+   * - signoff-18
+     - 7f11471, flow of 5acbd55
+     - ``signoff run signoff/sdu.toml --release -j 12`` on route-13, once,
+       from a clean checkout of cac530d
+     - +17.1
+     - 0.0
+     - +7.7 at FF
+     - none
+     - drc clean
+     - SIGNOFF PASS, 30 pass, lock 2 of 2, rebuilt 14 of 14 and record 18
+       of 18 among them
+     - release13.rst
+   * - ci-10
+     - 7f11471, flow of 5acbd55
+     - ``.ci/run`` on a clean clone of cac530d, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 9 passed, 0 failed, 9.8 min
+     - ci.rst

@@ -199,3 +199,25 @@ clean build route-10 (12 threads):
 On fc5b80f, which adds ``make eco-splice-bad`` and the records of
 route-10, ``.ci/run`` with an empty HOME passed 10 steps of 10 in 9.7
 minutes (run ci-9), alone on the machine.
+
+Run ci-10: release 1.3
+----------------------
+
+``.ci/run`` on a clean clone of cac530d (release 1.3, with the records of
+route-13) with an empty HOME passed 9 steps of 9 in 9.8 minutes, alone on
+the machine.
+Release 1.2's function step (eco-function) is no longer part of CI, since
+the ECO runs at commit 77f6e52.
+
+.. code-block:: text
+
+   === flow: PASS (474 s)
+   === cases: PASS (3 s)
+   === xcheck: PASS (2 s)
+   === function: PASS (133 s)
+   === sdc: PASS (24 s)
+   === placed: PASS (68 s)
+   === vt: PASS (1 s)
+   === scan: PASS (3 s)
+   === early: PASS (112 s)
+   ci: 9 passed, 0 failed

@@ -137,3 +137,16 @@ Its final DEF and netlist have the same checksums as route-12's
 The project's clock check printed the same table as on route-12, and every
 project check passed, with the bench on release 1.2's RTL failing where it
 must.
+
+Release run (signoff-18)
+------------------------
+
+``signoff run signoff/sdu.toml --release -j 12``, run once on route-13's
+database from a clean checkout of cac530d, gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sdu: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -40,7 +40,9 @@ commit that adds signoff-17's record, with build/ empty (run route-13,
 77 minutes) ended with **SIGNOFF PASS** (30 checks, lock, rebuilt 14 of 14
 and record 18 of 18 among them) and every project check passing, and
 exited 0; its final DEF and netlist equal route-12's, and its SPEF does
-but for the date line.
+but for the date line. `signoff run signoff/sdu.toml --release`, run once
+on route-13 from a clean checkout of cac530d, gives **SIGNOFF PASS** with
+30 checks, lock, rebuilt and record among them (run signoff-18).
 Every release 1.3 figure below comes from route-12 and signoff-17; the
 runs are recorded in [runs/](runs/README.rst), release 1.3's own in
 runs/release13.rst. Release notes: doc/release_notes.rst.
@@ -100,6 +102,7 @@ that fails on release 1.2's RTL (`make bench-release12`).
 | Static drop per rail | at most 2.5% | VDD 2.38% at a 32x46 regfile, VSS 1.94% (estimate: typical-only macro power) | signoff-17 |
 | Power (workload, func_a) | | 208.7 mW at TT (estimate: typical-only macro views) | signoff-17 |
 | Power (workload, func_b) | | 194.7 mW at TT (estimate: typical-only macro views) | risks-12 (`make risks` on route-12) |
+| CI time | aim 20 minutes | 9.8 minutes, 9 passed, 0 failed, on cac530d | ci-10 |
 
 ## Status
 
