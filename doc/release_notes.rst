@@ -98,6 +98,10 @@ Sign-off verdict
      - SIGNOFF PASS: 30 checks pass, lock, rebuilt (14 of 14) and record
        (18 of 18) among them; every project check passes, the three
        directed runs fail on release 1.2's RTL; the command exits 0
+   * - signoff-18
+     - ``signoff run signoff/sdu.toml --release`` on route-13, once, from a
+       clean checkout of cac530d
+     - SIGNOFF PASS: 30 checks pass, lock, rebuilt and record among them
 
 Figures
 -------
@@ -202,6 +206,8 @@ CI
 --
 
 CI runs ``make ci`` on a clean clone with an empty HOME.
+On cac530d it passed in 9.8 minutes, 9 steps passed and none failed (run
+ci-10).
 
 
 
