@@ -315,6 +315,9 @@ Requests that meet
        While no frame timing runs (from reset until the first marker) the
        commit takes effect at once, within 8 clk_core cycles, and the write
        waits only that long.
+       A commit whose BVALID rises at or before the edge that samples the
+       first marker is applied at once; a later one applies at the tick of
+       window 0.
    * - A commit against the frame tick
      - A commit whose BVALID rises at least 16 clk_core cycles before the
        tick of window q (T\ :sub:`q` + 496) applies to window q; one that

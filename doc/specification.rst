@@ -430,6 +430,8 @@ is exactly the one present when the commit was written.
 While no frame timing runs, from reset until the first marker, no window
 uses the active model, so a commit is applied at once, within 8 clk_core
 cycles of its write, and no longer holds later writes.
+Which side of the first marker a commit falls on is given once, in the
+interface document, Requests that meet.
 The tick of window 0 then steps the committed model like any tick without a
 pending commit, so window 0 gets D\ :sub:`0` from {D, F} + R\ :sub:`D` and
 phi + R\ :sub:`phi`, as it does from the reset model.
