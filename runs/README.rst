@@ -885,3 +885,13 @@ Its first column names the configuration, and each configuration's
      -
      - 9 passed, 0 failed, 9.8 min
      - ci.rst
+   * - ci-12
+     - 7f11471, flow of 5acbd55
+     - ``.ci/run`` on a clean clone of 9b3352c, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 9 passed, 0 failed, 10.8 min
+     - ci.rst

@@ -221,3 +221,23 @@ the ECO runs at commit 77f6e52.
    === scan: PASS (3 s)
    === early: PASS (112 s)
    ci: 9 passed, 0 failed
+
+Run ci-12: first-marker commit edge in the documents
+----------------------------------------------------
+
+``.ci/run`` on a clean clone of 9b3352c, which changes the interface and the
+specification alone, with an empty HOME passed 9 steps of 9 in 10.8
+minutes, alone on the machine.
+
+.. code-block:: text
+
+   === flow: PASS (531 s)
+   === cases: PASS (4 s)
+   === xcheck: PASS (2 s)
+   === function: PASS (149 s)
+   === sdc: PASS (29 s)
+   === placed: PASS (74 s)
+   === vt: PASS (2 s)
+   === scan: PASS (4 s)
+   === early: PASS (119 s)
+   ci: 9 passed, 0 failed
